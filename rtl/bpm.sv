@@ -196,6 +196,8 @@ module bpm #(
     logic        entry_write;
     logic        entry_half;
     logic        entry_clean;
+    logic [2:0]  entry_window;
+    logic [2:0]  window_gray;
 
     adc_capture u_adc_capture (
         .clk         (adc_clk),
@@ -213,7 +215,9 @@ module bpm #(
         .point_strobe(point_strobe),
         .entry_write (entry_write),
         .entry_half  (entry_half),
-        .entry_clean (entry_clean)
+        .entry_clean (entry_clean),
+        .entry_window(entry_window),
+        .window_gray (window_gray)
     );
 
     logic [15:0] lo_cos;
@@ -269,18 +273,18 @@ module bpm #(
     );
 
     // Half-turn entries into the core
-    localparam int ENTRY_WIDTH = 194;
+    localparam int ENTRY_WIDTH = 197;
 
     logic [ENTRY_WIDTH-1:0] entry_data;
     logic [ENTRY_WIDTH-1:0] head_entry;
     logic [ENTRY_WIDTH-1:0] unused_next_entry;
-    logic                   entry_full;
+    logic                   unused_entry_full;
     logic                   entry_empty;
     logic                   entry_read;
-    logic [2:0]             entry_level;
+    logic [2:0]             unused_entry_level;
     logic [2:0]             unused_entry_space;
 
-    assign entry_data = {entry_clean, entry_half,
+    assign entry_data = {entry_window, entry_clean, entry_half,
                          decimated[0], decimated[1], decimated[2], decimated[3],
                          decimated[4], decimated[5], decimated[6], decimated[7]};
 
@@ -293,7 +297,7 @@ module bpm #(
         .wr_en      (entry_write),
         .wr_data    (entry_data),
         .wr_flush   (1'b0),
-        .wr_full    (entry_full),
+        .wr_full    (unused_entry_full),
         .wr_space   (unused_entry_space),
         .rd_clk     (core_clk),
         .rd_rst_n   (adc_flush_rst_n),
@@ -301,8 +305,20 @@ module bpm #(
         .rd_data    (head_entry),
         .rd_data_next(unused_next_entry),
         .rd_empty   (entry_empty),
-        .rd_level   (entry_level)
+        .rd_level   (unused_entry_level)
     );
+
+    // Window count seen from the core
+    logic [2:0] window_seen;
+
+    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_window_sync
+        sync_bit u_window_sync (
+            .clk  (core_clk),
+            .rst_n(core_rst_n),
+            .d    (window_gray[bit_index]),
+            .q    (window_seen[bit_index])
+        );
+    end
 
     // Core processing
     logic        dl_write;
@@ -323,10 +339,10 @@ module bpm #(
         .rst_n        (core_rst_n),
         .flush_rst_n  (adc_flush_rst_n),
         .entry_empty  (entry_empty),
-        .entry_level  (entry_level),
         .entry        (head_entry),
         .entry_read   (entry_read),
         .adc_stop     (adc_stop),
+        .window_gray  (window_seen),
         .fir_idle     (fir_idle),
         .dl_write     (dl_write),
         .dl_channel   (dl_channel),
@@ -495,6 +511,7 @@ module bpm #(
         .in_word          ({result_turn, result_settling, result_div_sat, result_poly_sat,
                             result_cal_on, result_x, result_y}),
         .soft_reset       (link_soft_reset),
+        .link_running     (link_running),
         .link_hold        (link_hold),
         .link_out_of_reset(link_out_of_reset),
         .dropped          (link_dropped),
