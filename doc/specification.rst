@@ -72,9 +72,10 @@ never aligned, because the count starts at 0 with no sample before it.
 NCO and mixers
 ~~~~~~~~~~~~~~
 
-A 16-bit phase accumulator restarts at every marker sample and advances by
-``NCO_STEP`` on every other sample, so the phase of a sample with count
-``n`` is ``n * NCO_STEP mod 65536``. Bits 15 to 7 of the phase address the
+A 16-bit phase accumulator restarts at every sample with count 0 (a
+marker, the first sample after an adc reset, or a wrap from 63 without a
+marker) and advances by ``NCO_STEP`` on every other sample, so the phase of
+a sample with count ``n`` is ``n * NCO_STEP mod 65536``. Bits 15 to 7 of the phase address the
 sine table, whose word holds the cosine in bits 31 to 16 and the sine in
 bits 15 to 0, both signed Q1.15. Each channel forms
 
@@ -115,13 +116,18 @@ edge ``e`` is written on edge ``e + 16``. The clean bit is
 so a stop inside the turn, or one that hides the next marker, makes the
 closing entry unclean (case 1 of the second review).
 
-The core side reads entries in order. Because the adc domain cannot see its
-own clock stop, the core's clock monitor watches ``adc_clk``: when it has
-seen no ``adc_clk`` activity for six ``core_clk`` cycles it reports a stop,
-and the first entry written after that stop is treated as unclean. A stop
-of 8 adc cycles or more is always detected. A stop of 3 cycles or fewer is
-never detected by the monitor, and always moves the next marker, so the
-clean bit catches it. A stop of 4 to 7 cycles may or may not be detected.
+Every entry also carries a 3-bit window number. A half's window is
+complete when the sample after its last sample is captured, and the adc
+domain counts completed windows in a Gray counter that the core reads
+through synchronizers. Because the adc domain cannot see its own clock
+stop, the core's clock monitor watches ``adc_clk``: when it has seen no
+``adc_clk`` activity for six ``core_clk`` cycles it reports a stop, and the
+entry of the first window completed after the stop is treated as unclean.
+A stop therefore always marks the half whose samples it interrupts, or the
+half that closes at the sample after it. A stop of 8 adc cycles or more is
+always detected. A stop of 3 cycles or fewer is never detected by the
+monitor, and always moves the next marker, so the clean bit catches it. A
+stop of 4 to 7 cycles may or may not be detected.
 
 Turn sequencer
 ~~~~~~~~~~~~~~
