@@ -306,7 +306,8 @@ The adc and link domains can also be reset alone, from ``CONTROL``.
    * - ``CONTROL.ADC_RESET``
      - the adc domain, the adc-to-core FIFO on both sides, the
        sequencer's held half and its clean count
-     - set for 4 ``adc_clk`` cycles
+     - set by one write and cleared by the next (4 ``axi_clk`` cycles),
+       with ``adc_clk`` running or stopped
    * - ``CONTROL.LINK_RESET``
      - the link domain, after the words still queued are counted as dropped
      - set for 8 ``core_clk`` cycles

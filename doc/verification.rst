@@ -32,7 +32,8 @@ arithmetic. Each unit of the RTL has a class or a function of the same name.
      - 33-bit integrators and combs, bits 32 to 9 of the last comb
    * - ``ClockMonitor``
      - ``clock_monitor``
-     - marks the first entry written after a stop of 8 periods or more
+     - marks the entry of the first window completed after a stop of 8
+       periods or more
    * - ``TurnSequencer``
      - ``turn_sequencer``
      - pairing, dropped entries, clean count, settling, turn numbers,
@@ -76,8 +77,9 @@ follows, and the RTL must do the same:
   gap. An entry whose write edge has not come when the adc domain is reset
   is lost and not counted. Entries written before a stop are taken to reach
   the sequencer before the flush of an adc reset during that stop.
-* The stop mark goes to the first entry written after the stop, even when an
-  entry written before the stop is read after the monitor reports it.
+* The stop mark goes to the entry of the first window that completes after
+  the stop, found by its window number, even when an entry written before the
+  stop is read after the monitor reports it.
 * When ``S`` is 0 the ratio is 0 and the division flag is set. Otherwise
   the flag is set when ``abs(D)`` is at least ``S``.
 * The polynomial flag is set when any of the three ``sat_20`` steps clamps.
@@ -85,15 +87,10 @@ follows, and the RTL must do the same:
   so x, y, the amplitudes and the two saturation flags of settling turns
   after a core reset need not match.
 
-A stop whose length is a whole number of turns and which starts within the
-16 samples after a count-63 point delays that half-1 entry, which is then
-marked unclean, while the samples that the stop removed belong to the first
-half of the next turn. That turn counts as clean, so the seventh turn after
-it is not settling although its window holds the stop. Model and RTL agree
-on such a turn bit for bit. The case ``adc_stops`` contains one (turn 100,
-after a stop of 64 periods at ring sample 9158). Its x and y stay on the
-trend of the turns around it, because the stop length is a whole number of
-beam periods.
+A window completes when the sample after its last sample is captured, so a
+stop between a decimation point and the entry write marks the next half,
+whose samples it interrupts. The generator checks that no turn outside the
+settling count has a gap in its window.
 
 Regenerating the cases
 ----------------------
