@@ -327,6 +327,7 @@ module bpm #(
     logic [23:0] dl_i;
     logic [23:0] dl_q;
     logic        turn_start;
+    logic        turn_start_next;
     logic [3:0]  turn_slot;
     logic [19:0] turn_number;
     logic        turn_settling;
@@ -350,6 +351,7 @@ module bpm #(
         .dl_i         (dl_i),
         .dl_q         (dl_q),
         .turn_start   (turn_start),
+        .turn_start_next(turn_start_next),
         .turn_slot    (turn_slot),
         .turn_number  (turn_number),
         .turn_settling(turn_settling),
@@ -380,6 +382,7 @@ module bpm #(
         .dl_i         (dl_i),
         .dl_q         (dl_q),
         .turn_start   (turn_start),
+        .turn_start_next(turn_start_next),
         .turn_slot    (turn_slot),
         .turn_number  (turn_number),
         .turn_settling(turn_settling),

@@ -11,6 +11,7 @@ module fir_engine #(
     input  logic [23:0]          dl_i,
     input  logic [23:0]          dl_q,
     input  logic                 turn_start,
+    input  logic                 turn_start_next,
     input  logic [3:0]           turn_slot,
     input  logic [19:0]          turn_number,
     input  logic                 turn_settling,
@@ -46,8 +47,38 @@ module fir_engine #(
     logic [3:0] read_slot_q;
     logic [3:0] base_slot_q;
     logic       read_last_tap;
+    logic       reading_next;
+    logic [3:0] read_tap_next;
+    logic [1:0] read_channel_next;
+    logic [3:0] read_slot_next;
+    logic [3:0] base_slot_next;
 
     assign read_last_tap = read_tap_q == LAST_TAP;
+
+    always_comb begin
+        reading_next = reading_q;
+        read_tap_next = read_tap_q;
+        read_channel_next = read_channel_q;
+        read_slot_next = read_slot_q;
+        base_slot_next = base_slot_q;
+        if (turn_start) begin
+            reading_next = 1'b1;
+            read_tap_next = 4'd1;
+            read_channel_next = 2'd0;
+            read_slot_next = turn_slot - 4'd1;
+            base_slot_next = turn_slot;
+        end else if (reading_q) begin
+            if (read_last_tap) begin
+                reading_next = read_channel_q != 2'd3;
+                read_tap_next = 4'd0;
+                read_channel_next = read_channel_q + 2'd1;
+                read_slot_next = base_slot_q;
+            end else begin
+                read_tap_next = read_tap_q + 4'd1;
+                read_slot_next = read_slot_q - 4'd1;
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -56,37 +87,34 @@ module fir_engine #(
             read_channel_q <= 2'd0;
             read_slot_q <= 4'd0;
             base_slot_q <= 4'd0;
-        end else if (turn_start) begin
-            reading_q <= 1'b1;
-            read_tap_q <= 4'd1;
-            read_channel_q <= 2'd0;
-            read_slot_q <= turn_slot - 4'd1;
-            base_slot_q <= turn_slot;
-        end else if (reading_q) begin
-            if (read_last_tap) begin
-                reading_q <= read_channel_q != 2'd3;
-                read_tap_q <= 4'd0;
-                read_channel_q <= read_channel_q + 2'd1;
-                read_slot_q <= base_slot_q;
-            end else begin
-                read_tap_q <= read_tap_q + 4'd1;
-                read_slot_q <= read_slot_q - 4'd1;
-            end
+        end else begin
+            reading_q <= reading_next;
+            read_tap_q <= read_tap_next;
+            read_channel_q <= read_channel_next;
+            read_slot_q <= read_slot_next;
+            base_slot_q <= base_slot_next;
         end
     end
 
     assign idle = ~reading_q;
 
-    // Issue tap 0 of channel 0 in the start cycle
-    logic       issue_valid;
-    logic [3:0] issue_tap;
-    logic [1:0] issue_channel;
-    logic [3:0] issue_slot;
+    // Register the read port from the next step
+    // An asynchronous reset must never move a macro pin between clock edges,
+    // so these flops have no reset and go idle on the first edge of a reset.
+    // Tap 0 of channel 0 is issued in the start cycle, so the start is taken
+    // from the sequencer one cycle ahead. turn_slot never changes in that
+    // cycle.
+    logic       issue_valid_q;
+    logic [3:0] issue_tap_q;
+    logic [1:0] issue_channel_q;
+    logic [3:0] issue_slot_q;
 
-    assign issue_valid = turn_start | reading_q;
-    assign issue_tap = turn_start ? 4'd0 : read_tap_q;
-    assign issue_channel = turn_start ? 2'd0 : read_channel_q;
-    assign issue_slot = turn_start ? turn_slot : read_slot_q;
+    always_ff @(posedge clk) begin
+        issue_valid_q <= turn_start_next | reading_next;
+        issue_tap_q <= turn_start_next ? 4'd0 : read_tap_next;
+        issue_channel_q <= turn_start_next ? 2'd0 : read_channel_next;
+        issue_slot_q <= turn_start_next ? turn_slot : read_slot_next;
+    end
 
     // Delay lines
     logic [31:0] delay_i_data;
@@ -104,8 +132,8 @@ module fir_engine #(
         .din0  ({8'h00, dl_i}),
         .dout0 (unused_delay_i_port0),
         .clk1  (clk),
-        .csb1  (~issue_valid),
-        .addr1 ({2'b00, issue_channel, issue_slot}),
+        .csb1  (~issue_valid_q),
+        .addr1 ({2'b00, issue_channel_q, issue_slot_q}),
         .dout1 (delay_i_data)
     );
 
@@ -118,8 +146,8 @@ module fir_engine #(
         .din0  ({8'h00, dl_q}),
         .dout0 (unused_delay_q_port0),
         .clk1  (clk),
-        .csb1  (~issue_valid),
-        .addr1 ({2'b00, issue_channel, issue_slot}),
+        .csb1  (~issue_valid_q),
+        .addr1 ({2'b00, issue_channel_q, issue_slot_q}),
         .dout1 (delay_q_data)
     );
 
@@ -134,13 +162,13 @@ module fir_engine #(
         if (!rst_n) begin
             access_valid_q <= 1'b0;
         end else begin
-            access_valid_q <= issue_valid;
+            access_valid_q <= issue_valid_q;
         end
     end
 
     always_ff @(posedge clk) begin
-        access_tap_q <= issue_tap;
-        access_channel_q <= issue_channel;
+        access_tap_q <= issue_tap_q;
+        access_channel_q <= issue_channel_q;
     end
 
     // Register the read data with no logic in front

@@ -35,14 +35,20 @@ module history_writer (
     logic [19:0] last_turn_q;
     logic [31:0] write_word_q [MEMORIES];
 
+    // Drive the write enable of every macro from a flop without reset
+    // An asynchronous reset must never move a macro pin between clock edges.
+    // The enable clears on the first edge of a reset, since no turn arrives
+    // during one.
+    always_ff @(posedge clk) begin
+        write_q <= in_valid & ~freeze;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_q <= 1'b0;
             written_q <= 1'b0;
             last_turn_q <= 20'd0;
             frozen_q <= 1'b0;
         end else begin
-            write_q <= in_valid & ~freeze;
             frozen_q <= freeze & ~write_q;
             if (write_q) begin
                 written_q <= 1'b1;
@@ -91,16 +97,19 @@ module history_writer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending_q <= 1'b0;
-            read_enable_q <= '0;
             read_sent_q <= 1'b0;
             read_done_q <= 1'b0;
         end else begin
             read_pending_q <= read | (read_pending_q & collision);
-            for (int memory = 0; memory < MEMORIES; memory++) begin
-                read_enable_q[memory] <= read_issue && read_select_q == 3'(memory);
-            end
             read_sent_q <= |read_enable_q;
             read_done_q <= read_sent_q;
+        end
+    end
+
+    // Select the memory to read, with no reset like the write enable
+    always_ff @(posedge clk) begin
+        for (int memory = 0; memory < MEMORIES; memory++) begin
+            read_enable_q[memory] <= read_issue && read_select_q == 3'(memory);
         end
     end
 

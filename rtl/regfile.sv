@@ -468,14 +468,13 @@ module regfile (
 
     assign table_read_issue = read_state_q == READ_TABLE_ISSUE && !table_write;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            table_csb_q <= 1'b1;
-            table_web_q <= 1'b1;
-        end else begin
-            table_csb_q <= ~(table_write | table_read_issue);
-            table_web_q <= ~table_write;
-        end
+    // Drive the port controls from flops without reset
+    // An asynchronous reset must never move a macro pin between clock edges.
+    // These flops go idle on the first edge of a reset, because no access is
+    // accepted during one.
+    always_ff @(posedge clk) begin
+        table_csb_q <= ~(table_write | table_read_issue);
+        table_web_q <= ~table_write;
     end
 
     // A table write takes the port ahead of a waiting read

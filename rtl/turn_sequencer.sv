@@ -15,6 +15,7 @@ module turn_sequencer (
     output logic [23:0]  dl_i,
     output logic [23:0]  dl_q,
     output logic         turn_start,
+    output logic         turn_start_next,
     output logic [3:0]   turn_slot,
     output logic [19:0]  turn_number,
     output logic         turn_settling,
@@ -125,8 +126,6 @@ module turn_sequencer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_active_q <= 1'b0;
-            write_channel_q <= 2'd0;
-            write_slot_q <= 4'd0;
             write_pairs_q <= 1'b0;
             turn_waiting_q <= 1'b0;
             turn_start_q <= 1'b0;
@@ -139,11 +138,8 @@ module turn_sequencer (
         end else begin
             if (entry_read) begin
                 write_active_q <= 1'b1;
-                write_channel_q <= 2'd0;
-                write_slot_q <= {turn_index_q, entry_half};
                 write_pairs_q <= pair;
             end else if (write_active_q) begin
-                write_channel_q <= write_channel_q + 2'd1;
                 write_active_q <= ~last_write;
             end
 
@@ -165,6 +161,24 @@ module turn_sequencer (
         end
     end
 
+    // Drive the delay-line write port from flops without reset
+    // An asynchronous reset must never move a macro pin between clock edges.
+    // write_enable_q follows write_active_q and clears on the first edge of a
+    // reset. The channel and slot are loaded at the start of every burst and
+    // are used only inside it.
+    logic write_enable_q;
+
+    always_ff @(posedge clk) begin
+        write_enable_q <= entry_read | (write_active_q & ~last_write);
+
+        if (entry_read) begin
+            write_channel_q <= 2'd0;
+            write_slot_q <= {turn_index_q, entry_half};
+        end else if (write_active_q) begin
+            write_channel_q <= write_channel_q + 2'd1;
+        end
+    end
+
     // Shift out one channel per write
     always_ff @(posedge clk) begin
         if (entry_read) begin
@@ -174,12 +188,13 @@ module turn_sequencer (
         end
     end
 
-    assign dl_write = write_active_q;
+    assign dl_write = write_enable_q;
     assign dl_channel = write_channel_q;
     assign dl_slot = write_slot_q;
     assign dl_i = samples_q[191:168];
     assign dl_q = samples_q[167:144];
     assign turn_start = turn_start_q;
+    assign turn_start_next = start_now;
     assign turn_slot = turn_slot_q;
     assign turn_number = next_turn_q;
     assign turn_settling = turn_settling_q;
