@@ -74,7 +74,9 @@
       "+test=resets",
       "+test=registers",
       "+test=link",
-      "+test=calibration"
+      "+test=calibration",
+      "+test=limits",
+      "+test=long"
     ]
   },
   "spec": "doc/specification.rst",
@@ -87,8 +89,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": null,

@@ -29,8 +29,9 @@ First review
      - Entries carry their half index, the sequencer pairs only the two
        halves of one turn, drops an unpaired half as a gap and clears its
        held half with every FIFO flush.
-     - ``test=short_stops`` (restart with the marker at counts 32 to 62),
-       ``test=resets`` (adc reset after a first half)
+     - ``test=stops`` (short_stops case: restart with the marker at counts
+       32 to 62), ``test=resets`` (adc_resets case: adc reset after a first
+       half)
    * - DR-2
      - The chip reset is released while link_clk is stopped for 100 turns.
        100 words were lost with the drop counter at 0. A link reset during
@@ -38,38 +39,39 @@ First review
      - high
      - Every undelivered word is counted: refused for a full FIFO or a link
        side in reset, or discarded by a flush.
-     - ``test=review`` (reset release with link_clk stopped, link reset
-       with a full FIFO)
+     - ``test=link`` (reset release with link_clk stopped for 100 turns,
+       link reset with a full FIFO during a stop)
    * - DR-3
      - In scan shift the soft reset bits, shifted through the core chain,
        cleared the adc and link synchronizers and corrupted those chains.
      - medium
      - The soft reset bits are gated off by ``test_mode`` and the
        synchronizers' clear is ``rst_n`` alone in shift.
-     - scan shift simulation on the final netlist (walks a 1 through the
-       soft reset bits)
+     - ``test=link`` (``ADC_RESET`` and ``LINK_RESET`` have no effect with
+       ``test_mode`` high); scan shift simulation of the final netlist,
+       not yet run
    * - DR-4
      - A host write of a table word while the NCO reads it on the
        asynchronous adc_clk gives an unspecified LO sample.
      - medium
      - Table and ``NCO_STEP`` writes are refused (SLVERR) unless the adc
        domain is in reset, as seen through a synchronizer.
-     - ``test=axi`` (table write with the adc domain running)
+     - ``test=registers`` (table write with the adc domain running)
    * - DR-5
      - CIC integrators without reset stay unknown in four-state
        simulation, and gains without reset keep a power-up value.
      - high
      - Integrators, combs and calibration integrators are reset, gains
        reset to unity, and turns after any reset settle.
-     - four-state simulation in Icarus on RTL and routed netlist,
-       ``test=review`` (cal_off case, unity gains)
+     - ``scripts/four_state.sh`` on RTL (routed netlist not yet run),
+       ``test=calibration`` (cal_off case, unity gains)
    * - DR-6
      - Calibration integrated the error against the raw pilot amplitude,
        so a 2% channel error ramped the gain until it clipped.
      - medium
      - The error is formed from the gained pilot amplitude, so the loop
        closes.
-     - ``test=review`` (calibration case, 2% step on channel B)
+     - ``test=calibration`` (calibration case, 2% step on channel B)
    * - DR-7
      - SRAMs have signal pins on all four edges. A macro flush with the core
        edge buries one port.
@@ -114,7 +116,7 @@ Second review
      - high
      - The half-1 entry is clean only if the sample after count 63 carries
        the marker, so the closing turn is marked and calibration skips it.
-     - ``test=short_stops`` (two-edge stop before a marker)
+     - ``test=stops`` (short_stops case: two-edge stops before a marker)
    * - SR-2
      - Gains switched at the sequencer's turn start split one turn between
        old and new gains.
@@ -122,8 +124,8 @@ Second review
      - Gains and polynomial coefficients are taken when a turn's first
        amplitude reaches the position unit, and turn T uses the gains
        from turns up to T - 1. ``POLY_TURN`` reports the boundary.
-     - ``test=stops`` and ``test=review`` (calibration running, every turn
-       against the model)
+     - ``test=stops`` (calibration running, every turn against the model),
+       ``test=long`` (``POLY_TURN`` and ``COEF_TURN`` past turn 2048)
    * - SR-3
      - A link reset lost the word waiting in the output register
        uncounted, or counted a word delivered just before the reset.
@@ -131,8 +133,8 @@ Second review
      - The read pointer moves only on acceptance. A link reset first holds
        the link side in reset, waits for the pointer to reach the core,
        counts the queued words and then empties the FIFO.
-     - ``test=review`` (link reset while a word is offered and just after
-       one is taken)
+     - ``test=link`` and ``test=resets`` (link reset swept around a word
+       offer and acceptance, delivered plus dropped equals produced)
    * - SR-4
      - The history was overwritten while the host read it, so a record
        could mix turns with no error shown.
@@ -148,7 +150,8 @@ Second review
      - The table address comes from a flip-flop without reset, one stage
        after the accumulator, and the select is constant. Every SRAM pin
        is driven from flops without asynchronous reset.
-     - design review of the RTL (no bench can show the disturbance)
+     - ``scripts/check_sram_drivers.tcl`` (every SRAM input pin traced to
+       a flip-flop without reset or a constant)
    * - SR-6
      - Recovery and removal in shift had no clocked start point, since
        ``rst_n`` had no input delay.

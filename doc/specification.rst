@@ -231,7 +231,9 @@ Position
   sets the turn's polynomial flag.
 
 x and y are in micrometres. The reset coefficients are ``c1 = 16384`` and
-0 for the others.
+0 for the others. With 18-bit coefficients and a ratio below one in magnitude no
+Horner step can leave the 20-bit range, so the polynomial flag reads 0 for
+every set that the registers can hold.
 
 Outputs
 -------
@@ -311,6 +313,16 @@ The adc and link domains can also be reset alone, from ``CONTROL``.
    * - ``CONTROL.LINK_RESET``
      - the link domain, after the words still queued are counted as dropped
      - set for 8 ``core_clk`` cycles
+
+Every SRAM input is driven from a flip-flop without reset, so a reset never
+moves a macro pin between clock edges. A write that is under way when a
+reset is asserted completes on the next edge of its clock. For the delay
+line this changes only settling turns, and a table write completes with its
+AXI response lost to the reset.
+
+With ``test_mode`` high every domain reset follows ``rst_n`` directly, and
+``ADC_RESET`` and ``LINK_RESET`` have no effect, so shifting the register
+file never clears a synchronizer (review R3).
 
 The sine table, the delay lines and the history are never cleared, and the
 pipeline registers have no reset, so the turns after any reset are settling

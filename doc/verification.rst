@@ -4,7 +4,7 @@ Ukdahl-BPM verification
 The testbench checks the block against a reference model,
 ``model/bpm_model.py``, which computes every turn of the specification bit
 for bit from the ADC samples, the turn marker and the stops and resets of
-``adc_clk``. The generator ``model/make_cases.py`` runs the model on six
+``adc_clk``. The generator ``model/make_cases.py`` runs the model on seven
 scenarios and writes the stimulus and the expected turns to ``tests/cases/``,
 where the testbench reads them with ``$readmemh``.
 
@@ -141,6 +141,39 @@ set has gain 1 and the beam set a null.
    * - samples
      - rounded and clipped to 14 bits
 
+The ``limits`` scenario has no pickup. With ``NCO_STEP`` at 0 the mixer sees
+a constant phase, so Q is exactly 0 and each channel's I follows its ADC
+level. The levels are held for whole turns and are listed below. Its beam
+FIR set is 131071 three times, -131071 twice, -130815 and six zeros, so a
+level of ``v`` counts gives a beam amplitude near ``v``, while a step
+between full-scale levels drives the FIR into saturation. The gains are
+written as 163840, 209715, 255590 and 137626 with calibration off, so the
+saturated amplitudes also clamp in the gain multiplier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring turns
+     - levels A, B, C, D (counts)
+     - limit reached
+   * - 0 to 39, 112 to 149
+     - magnitudes 2000 (1 + s)(1 ± u) and 2000 (1 - s)(1 ± u), B and D
+       negative, with s and u sine sweeps of 23 and 17 turns
+     - both ratios swept over -1 to +1
+   * - 40 to 51
+     - 1, -1, 700, -300
+     - beam vectors (1, 0) and (-1, 0), where the first CORDIC step leaves
+       Y at -1
+   * - 52 to 63
+     - 0, 0, 0, 0
+     - sum 0, ratio 0 with the division flag
+   * - 64 to 87
+     - C and D at 0, then A and B at 0
+     - ratio y clamped to +131071 and to -131071
+   * - 88 to 111
+     - ±8191, alternating sign by channel and every four turns
+     - FIR output at both full-scale values, gained amplitudes clamped
+
 The button scale of 16384 um matches the reset polynomial (``c1`` = 16384),
 so x and y follow the beam in micrometres once the gains are calibrated.
 The chain gives about 256 counts of beam amplitude and 187 of pilot
@@ -196,7 +229,9 @@ other files.
        ended by ``FFFFFFFF``
 
 The configuration of ``cal_off`` loads the polynomial registers and sets
-``APPLY`` bit 1, so turn 0 takes the new set. Every configuration writes
+``APPLY`` bit 1, so turn 0 takes the new set. The configuration of
+``limits`` also loads the beam taps and sets both ``APPLY`` bits, then
+writes the four gains and ``NCO_STEP`` 0. Every configuration writes
 ``CONTROL`` last, with ``ADC_RESET`` still set and
 ``CAL_ENABLE`` as the scenario needs. The testbench clears only
 ``ADC_RESET`` to start the run, with the first edge of ``adc_clk`` on ring
@@ -251,6 +286,13 @@ Scenarios
      - 10 resets
      - adc soft resets of 20 to 200 periods at random phases, one just
        after a half-0 entry has been written
+   * - ``limits``
+     - 150
+     - none
+     - DC levels with ``NCO_STEP`` 0 and calibration off, which reach the
+       FIR, CORDIC, gain and ratio limits, with the polynomial sets x:
+       90000, -131072, 131071, -100000 and y: -120000, 131071, -131072,
+       125000
 
 The generator reports these figures.
 
@@ -299,6 +341,12 @@ The generator reports these figures.
      - 93
      - 21
      - 64185, 66412, 63392, 67348
+   * - ``limits``
+     - 149
+     - 7
+     - 7
+     - 2
+     - 163840, 209715, 255590, 137626
 
 Every run starts with two gaps. The first counted sample leaves a partial
 turn whose half-0 entry is dropped, and turn 0 is unclean because the sample
@@ -308,3 +356,83 @@ In ``calibration`` the gain of channel B is 66408 before the step and stays
 between 65094 and 65096 from turn 60, 21 turns after the step, to the end.
 The ratio is 1.0202 against the step of 1.02, where the difference comes
 from the rounding of the samples to 14 bits.
+
+In ``limits`` the non-settling turns hold 24 FIR outputs at +8388607 and 23
+at -8388608, 18 beam vectors (1, 0) or (-1, 0), 70 clamped gained
+amplitudes, 9 turns with a sum of 0 and 21 turns with a clamped ratio. The
+generator stops when any of these counts is 0.
+
+Testbench runs
+--------------
+
+Each run starts with a chip reset. All ten together take under 6 s on the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - the ``workload`` case, history, ``FIGURE turn_latency_cycles``
+   * - ``test=throughput``
+     - the ``workload`` case with core_clk and axi_clk 1% slow,
+       ``FIGURE turn_interval_cycles``
+   * - ``test=stops``, ``test=stops +seed=2``
+     - ``adc_stops`` with link_clk stops and ``link_ready`` toggling, gains
+       held through every stop, then ``short_stops``
+   * - ``test=resets``
+     - ``adc_resets``, link and adc soft resets swept over transfers,
+       resets together from a random state, ``rst_n`` swept over transfers
+   * - ``test=registers``
+     - reset values, access, refusals, collisions and boundaries with the
+       ``cal_off`` case running
+   * - ``test=link``
+     - ``rst_n`` released with link_clk stopped, a link reset with the FIFO
+       full, resets against offered words, and ``rst_n`` in test mode
+   * - ``test=calibration``
+     - ``cal_off`` with unity gains, then ``calibration``
+   * - ``test=limits``
+     - the ``limits`` case, with the history of every turn compared
+   * - ``test=long``
+     - the ``cal_off`` ring played 15 times, 2249 turns
+
+The last part of ``test=link`` holds ``test_mode`` at 1 with ``scan_en``
+at 0, so every domain reset follows ``rst_n`` directly. It leaves the link
+FIFO's write pointer at 8, stops link_clk and pulses ``rst_n``. STATUS must
+show no domain in reset, ``CONTROL.ADC_RESET`` and ``LINK_RESET`` must have
+no effect, and no word may be offered in the 40 link_clk cycles after the
+restart.
+
+``test=long`` plays the first 150 turns of the ``cal_off`` ring over and
+over, so the turn number passes 2048. After the first pass, turn ``T`` is
+ring turn ``(T + 1) mod 150`` of its pass and equals model turn ``(T + 1)
+mod 150 - 1`` once that is 7 or more, because the CIC and FIR windows then
+lie within one pass. Every 40 turns the testbench applies a random
+polynomial set, and checks each word against its own position arithmetic
+from the model's amplitudes and the set that ``POLY_TURN`` names. Past turn
+2060 it applies the FIR set again and requires ``COEF_TURN`` to name a turn
+after 2048. It also compares the history records of the last 16 turns.
+
+What no run can show
+--------------------
+
+Some parts of the RTL cannot be reached, or cannot be seen, at the ports.
+
+* The polynomial never clamps. With 18-bit coefficients and a ratio of at
+  most 131071 in magnitude, every step stays within -524285 to 524285, so
+  the polynomial flag is always 0.
+* The CORDIC magnitude is never negative and never reaches ``2**24``,
+  because X is at least 0 after the half-plane flip and the largest input
+  vector has a magnitude below 11.9 million.
+* A table read never waits for a table write, since both requests reach
+  the register file on axi_clk edges and a read is issued one core_clk
+  cycle after it is taken.
+* A divider that keeps running after its last quotient bit changes its
+  ratio and flag 32 cycles later. Both dividers always start together, and
+  the position unit reads their results before that, so no output changes.
+* The first stage of the link FIFO's write-pointer synchronizer holds the
+  pointer while the link side is in reset only until the next link_clk
+  edge. In functional mode the link reset is released on the second such
+  edge, by which time the stage holds the pointer after reset. Only the
+  ``test_mode`` part of ``test=link`` can show a missing reset there.

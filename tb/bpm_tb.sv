@@ -78,6 +78,7 @@ module bpm_tb;
     logic        s_axi_rvalid;
     logic        s_axi_rready = 1'b0;
     logic [7:0]  scan_out;
+    logic        test_mode = 1'b0;
 
     bpm dut (
         .core_clk     (core_clk),
@@ -113,7 +114,7 @@ module bpm_tb;
         .s_axi_rvalid (s_axi_rvalid),
         .s_axi_rready (s_axi_rready),
         .scan_en      (1'b0),
-        .test_mode    (1'b0),
+        .test_mode    (test_mode),
         .scan_in      (8'h00),
         .scan_out     (scan_out)
     );
@@ -157,6 +158,8 @@ module bpm_tb;
     int          adc_edge_count = 0;
     int          adc_restart_edges = 0;
     int          ring_stop_at = MAX_RING;
+    int          ring_loop = 0;
+    int          ring_passes = 1;
     real         edge_time [MAX_RING];
     logic [65:0] raw_sent [4] = '{default: '0};
     bit          raw_loose = 1'b0;
@@ -493,6 +496,17 @@ module bpm_tb;
         adc_restart_edges++;
     endfunction
 
+    // Ring sample of a played index
+    // With ring_loop set the ring is played ring_passes times over its first ring_loop samples, and then
+    // 24 samples more, so the half-1 entry of the last turn is written.
+    function automatic int ring_end();
+        return ring_loop > 0 ? ring_loop * ring_passes + 24 : ring_count;
+    endfunction
+
+    function automatic int ring_sample(input int index);
+        return ring_loop > 0 ? index % ring_loop : index;
+    endfunction
+
     // Ring player
     initial begin
         int index;
@@ -508,10 +522,10 @@ module bpm_tb;
             event_index = 0;
             index = 0;
             edge_at = $realtime + adc_period / 2.0;
-            while (index < ring_count && index < ring_stop_at && !ring_abort) begin
+            while (index < ring_end() && index < ring_stop_at && !ring_abort) begin
                 wait_until(edge_at);
                 adc_stopped = 1'b0;
-                adc_rising_edge(index);
+                adc_rising_edge(ring_sample(index));
                 #(ADC_INPUT_DELAY);
                 next = index + 1;
                 kind = -1;
@@ -521,8 +535,8 @@ module bpm_tb;
                     skip = event_skip(event_index);
                     event_index++;
                 end
-                if (next + skip < ring_count)
-                    drive_sample(next + skip);
+                if (next + skip < ring_end())
+                    drive_sample(ring_sample(next + skip));
                 drive_raw();
                 if (kind < 0) begin
                     #(adc_period / 2.0 - ADC_INPUT_DELAY);
@@ -2557,6 +2571,236 @@ module bpm_tb;
             offered_word_resets();
         join
         finish_play(1'b1);
+
+        // rst_n in test mode with link_clk stopped
+        test_mode_reset();
+    endtask
+
+    // rst_n with test_mode set
+    // With test_mode at 1 every domain reset follows rst_n directly, so a reset released while link_clk is
+    // stopped lets the link side out of reset before its first edge. The FIFO's write pointer is left at 8,
+    // with Gray bit 2 set, so a synchronizer stage that kept it would show seven words that do not exist.
+    task automatic test_mode_reset();
+        logic [31:0] status;
+        int old_offers;
+        chip_reset(214.0, 1'b1);
+        setup_case(1'b0);
+        compare_on = 1'b1;
+        gapless = 1'b1;
+        link_ready_mode = 0;
+        ring_stop_at = 64 * 9 + 24;
+        play_ring(1'b1);
+        ring_stop_at = MAX_RING;
+        drain_link(8, 400.0 * core_period);
+        if (delivered != 8)
+            fail($sformatf("%0d words delivered before the test mode reset, 8 expected", delivered));
+
+        // Stop link_clk, then pulse rst_n in test mode between core_clk edges
+        stop_link_begin();
+        @(negedge core_clk);
+        test_mode = 1'b1;
+        @(negedge core_clk);
+        rst_n = 1'b0;
+        link_epoch();
+        link_pending = 1'b0;
+        repeat (17) @(negedge core_clk);
+        rst_n = 1'b1;
+        $display("link: rst_n pulsed with test_mode set and link_clk stopped");
+
+        // Check the domains out of reset with their clocks stopped, and the soft reset bits gated off
+        wait_core(8);
+        read_register(ADDR_STATUS, status);
+        if (status[3:2] !== 2'b00)
+            fail($sformatf("STATUS %h in test mode after rst_n: a domain reset does not follow rst_n", status));
+        write_register(ADDR_CONTROL, CONTROL_ADC_RESET | CONTROL_LINK_RESET);
+        wait_core(8);
+        read_register(ADDR_STATUS, status);
+        if (status[3:2] !== 2'b00)
+            fail($sformatf("STATUS %h: a soft reset bit acts in test mode", status));
+        expect_write(ADDR_TABLE + 14'(4 * 37), 32'h0, 4'hF, SLVERR, "TABLE in test mode with ADC_RESET set");
+        write_register(ADDR_CONTROL, 32'd0);
+        wait_core(40);
+
+        // Restart link_clk and require silence, since no turn has been produced
+        old_offers = offers;
+        link_stop_request = 1'b0;
+        wait (!link_stopped);
+        #(40.0 * link_period);
+        if (offers != old_offers || link_valid !== 1'b0)
+            fail($sformatf("%0d words offered after rst_n in test mode, before any turn", offers - old_offers));
+        $display("link: no word offered in %0d link cycles after the test mode reset", 40);
+
+        // Leave test mode through a chip reset
+        @(negedge core_clk);
+        test_mode = 1'b0;
+        chip_reset(214.0, 1'b1);
+    endtask
+
+    //--------------------------------------------------------------------------------------------
+    // Arithmetic limits
+    //--------------------------------------------------------------------------------------------
+
+    task automatic test_limits();
+        start_chip();
+        run_case("limits", 1'b1, 1'b0);
+        check_history(turn_count, turn_count - 1);
+    endtask
+
+    //--------------------------------------------------------------------------------------------
+    // Turn numbers past 2048
+    //--------------------------------------------------------------------------------------------
+
+    localparam int LONG_PASSES = 15;
+    localparam int LONG_SETS = 64;
+    localparam int LONG_SET_TURNS = 40;
+
+    int long_turns = 0;
+    int long_sets = 0;
+    int long_first [LONG_SETS];
+    int long_x [LONG_SETS][4];
+    int long_y [LONG_SETS][4];
+    int long_fir_turn = -1;
+
+    // Model turn of a replayed turn
+    // After the first pass, ring turn j of a pass is model turn j - 1, once the window lies in that pass.
+    function automatic int long_model_turn(input int turn);
+        int model;
+        if (turn < long_turns - 1)
+            return turn;
+        model = (turn + 1) % long_turns - 1;
+        return model < first_clear_turn ? -1 : model;
+    endfunction
+
+    // Apply a random polynomial set every 40 turns, and the FIR set once past turn 2048
+    task automatic long_poly_sets();
+        int next;
+        long_sets = 0;
+        long_fir_turn = -1;
+        next = long_turns;
+        while (ring_busy) begin
+            wait (last_delivered_turn >= next || !ring_busy);
+            if (!ring_busy)
+                break;
+            if (long_fir_turn < 0 && last_delivered_turn >= 2060)
+                apply_and_wait(32'h1, ADDR_COEF_TURN, long_fir_turn);
+            if (long_sets < LONG_SETS) begin
+                for (int index = 0; index < 4; index++) begin
+                    long_x[long_sets][index] = random_range(-131072, 131071);
+                    long_y[long_sets][index] = random_range(-131072, 131071);
+                    write_register(ADDR_POLY_X + 14'(4 * index), 32'(long_x[long_sets][index]));
+                    write_register(ADDR_POLY_Y + 14'(4 * index), 32'(long_y[long_sets][index]));
+                end
+                apply_and_wait(32'h2, ADDR_POLY_TURN, long_first[long_sets]);
+                long_sets++;
+            end
+            next += LONG_SET_TURNS;
+        end
+    endtask
+
+    // Check every word against the model turn of its ring turn and the set in use
+    function automatic void check_long_words(input int produced);
+        logic [63:0] expected;
+        int model;
+        int set;
+        int compared;
+        compared = 0;
+        for (int turn = 0; turn < produced; turn++) begin
+            if (!delivered_flag[turn]) begin
+                fail($sformatf("turn %0d never delivered", turn));
+                continue;
+            end
+            model = long_model_turn(turn);
+            set = -1;
+            for (int index = 0; index < long_sets; index++)
+                if (turn >= long_first[index])
+                    set = index;
+            if (model < 0) begin
+                if (delivered_word[turn][63:43] !== {20'(turn), 1'b0})
+                    fail($sformatf("turn %0d of a later pass: word %h", turn, delivered_word[turn]));
+                continue;
+            end
+            if (set < 0 && turn == model) begin
+                if (!word_matches(delivered_word[turn], turn))
+                    fail($sformatf("turn %0d: link word %h, model %h", turn, delivered_word[turn],
+                                   expect_lines[turn][263:200]));
+                continue;
+            end
+            if (set < 0)
+                expected = position_word(model, active_gain, base_x, base_y);
+            else
+                expected = position_word(model, active_gain, long_x[set], long_y[set]);
+            expected[63:44] = 20'(turn);
+            compared++;
+            if (delivered_word[turn] !== expected)
+                fail($sformatf("turn %0d (model turn %0d, set %0d): link word %h, expected %h", turn, model, set,
+                               delivered_word[turn], expected));
+        end
+        $display("long: %0d turns checked, %0d of them against %0d polynomial sets after the first pass", produced,
+                 compared, long_sets);
+    endfunction
+
+    // Compare the newest history records with the delivered words
+    task automatic check_long_history(input int records, input int last_turn);
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [63:0] word;
+        int model;
+        write_register(ADDR_CONTROL, control_value | CONTROL_HIST_FREEZE);
+        wait_core(4);
+        expect_register(ADDR_HIST_LAST, 32'h8000_0000 | 32'(last_turn), "HIST_LAST after the last turn");
+        for (int turn = last_turn - records + 1; turn <= last_turn; turn++) begin
+            model = long_model_turn(turn);
+            word = delivered_word[turn];
+            for (int memory = 0; memory < 6; memory++) begin
+                if (memory < 4 && model < 0)
+                    continue;
+                read_register(ADDR_HIST_A + 14'(memory * 14'h800) + 14'(4 * (turn % 512)), data);
+                if (memory < 4)
+                    expected = {8'(turn), expect_amplitude(model, memory)};
+                else if (memory == 4)
+                    expected = {12'(turn), word[39:20]};
+                else
+                    expected = {word[43:40], 8'(turn), word[19:0]};
+                if (data !== expected)
+                    fail($sformatf("history %0d of turn %0d reads %h, expected %h", memory, turn, data, expected));
+            end
+        end
+        write_register(ADDR_CONTROL, control_value & ~CONTROL_HIST_FREEZE);
+        $display("long: history of turns %0d to %0d compared", last_turn - records + 1, last_turn);
+    endtask
+
+    task automatic test_long();
+        int produced;
+        start_chip();
+        load_case("cal_off");
+        setup_case(1'b1);
+        check_position_reference();
+        long_turns = ring_count / 64;
+        ring_loop = long_turns * 64;
+        ring_passes = LONG_PASSES;
+        ring_stop_at = ring_end();
+        produced = long_turns - 1 + (LONG_PASSES - 1) * long_turns;
+        $display("long: ring of case cal_off played %0d times, %0d turns", LONG_PASSES, produced);
+        compare_on = 1'b0;
+        gapless = 1'b1;
+        latency_on = 1'b0;
+        link_ready_mode = 1;
+        ring_busy = 1'b1;
+        fork
+            play_ring(1'b0);
+            long_poly_sets();
+        join
+        ring_loop = 0;
+        ring_passes = 1;
+        ring_stop_at = MAX_RING;
+        drain_link(produced, 4000.0 * core_period);
+        check_counters(produced, expected_gaps, 1'b1);
+        check_long_words(produced);
+        check_long_history(16, produced - 1);
+        $display("long: FIR set taken by turn %0d, last polynomial set by turn %0d", long_fir_turn,
+                 long_first[long_sets - 1]);
+        if (long_fir_turn < 2048)
+            fail($sformatf("FIR set taken by turn %0d, not past turn 2048", long_fir_turn));
     endtask
 
     //--------------------------------------------------------------------------------------------
@@ -2618,7 +2862,8 @@ module bpm_tb;
         $display("bench: test %s, seed %0d, periods core %0.3f axi %0.3f adc %0.3f link %0.3f ns", test_name,
                  seed, core_period, axi_period, adc_period, link_period);
         watchdog_ns = 4.0e6;
-        if (!(test_name inside {"workload", "throughput", "stops", "resets", "registers", "link", "calibration"})) begin
+        if (!(test_name inside {"workload", "throughput", "stops", "resets", "registers", "link", "calibration",
+                                "limits", "long"})) begin
             fail($sformatf("unknown test %s", test_name));
             finish_run();
         end
@@ -2678,6 +2923,22 @@ module bpm_tb;
         wait (clocks_on);
         if (test_name == "calibration") begin
             test_calibration();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (clocks_on);
+        if (test_name == "limits") begin
+            test_limits();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (clocks_on);
+        if (test_name == "long") begin
+            test_long();
             finish_run();
         end
     end
