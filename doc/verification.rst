@@ -365,8 +365,11 @@ generator stops when any of these counts is 0.
 Testbench runs
 --------------
 
-Each run starts with a chip reset. All ten together take under 6 s on the
-RTL.
+Each run starts with a chip reset, with every clock toggling for at least
+eight cycles while ``rst_n`` is low, so every asynchronous clear acts even
+from a random start state. The link port is judged from the second
+``link_clk`` edge on. All ten runs together take under 6 s on the RTL, and
+they pass from random, all-ones and all-zeros start states.
 
 .. list-table::
    :header-rows: 1

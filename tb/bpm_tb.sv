@@ -176,6 +176,7 @@ module bpm_tb;
     int          link_ready_mode = 0;
     bit          link_ready_force_low = 1'b0;
     real         link_edge_time = 0.0;
+    bit          link_clock_started = 1'b0;
     bit          link_idle_required = 1'b0;
     bit          link_withdraw_ok = 1'b0;
     bit          link_pending = 1'b0;
@@ -302,8 +303,14 @@ module bpm_tb;
                 link_stopped = 1'b0;
                 next_edge = $realtime;
             end
-            check_link();
+
+            // Judge the port from the second edge on
+            // From a random start the link reset synchronizer can come up low, and the reset then acts on
+            // the first edge rather than when rst_n falls.
+            if (link_clock_started)
+                check_link();
             link_clk = 1'b1;
+            link_clock_started = 1'b1;
             link_edge_time = $realtime;
             #(LINK_INPUT_DELAY);
             drive_link_ready();
@@ -1109,9 +1116,22 @@ module bpm_tb;
     endtask
 
     // First chip reset
+    // Run adc_clk for eight cycles inside it. From a random start the adc reset synchronizer, or its reset
+    // input, can come up low, and the asynchronous reset then reaches the adc flops only on a clock edge.
     task automatic start_chip();
         #1;
-        chip_reset(214.0, 1'b0);
+        fork
+            chip_reset(214.0, 1'b0);
+            begin
+                #(10.0);
+                repeat (8) begin
+                    #(adc_period / 2.0);
+                    adc_clk = 1'b1;
+                    #(adc_period / 2.0);
+                    adc_clk = 1'b0;
+                end
+            end
+        join
         wait_core(8);
         expect_register(ADDR_ID, 32'h42504D01, "ID after reset");
     endtask
@@ -2485,7 +2505,8 @@ module bpm_tb;
         int old_delivered;
 
         // rst_n released with link_clk stopped (review R2)
-        #1;
+        // Start with every clock running, so the reset under test meets a link domain that has been reset once.
+        start_chip();
         stop_link_begin();
         chip_reset(214.0, 1'b0);
         wait_core(20);

@@ -6,7 +6,7 @@ module four_state_tb;
     logic axi_clk = 1'b0;
     logic adc_clk = 1'b0;
     logic link_clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
 
     logic [13:0] adc_data [4];
     logic        adc_turn = 1'b0;
@@ -146,6 +146,9 @@ module four_state_tb;
             turns = 14;
         for (int channel = 0; channel < 4; channel++)
             adc_data[channel] = '0;
+        // Assert the reset with an edge so every asynchronous clear acts
+        #1;
+        rst_n = 1'b0;
         #300;
         rst_n = 1'b1;
         #200;
