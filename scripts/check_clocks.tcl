@@ -7,7 +7,7 @@
 # The SDC sets no clock-path slew limit (set_max_transition -clock_path), so slew is not judged here.
 
 set project [pwd]
-set results $project/build/backend/results/sky130hd/bpm/base
+set results $project/build/bpm/results/sky130hd/bpm/base
 set odb [expr {[info exists env(CHECK_ODB)] ? $env(CHECK_ODB) : "$results/6_final.odb"}]
 set spef [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "[file rootname $odb].spef"}]
 set skew_limit [expr {[info exists env(CHECK_SKEW_LIMIT_NS)] ? $env(CHECK_SKEW_LIMIT_NS) : 0.6}]

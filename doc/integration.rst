@@ -1,0 +1,72 @@
+Integration notes
+=================
+
+These notes are for the chip owner who places ``bpm`` in the chip. The ports
+and registers are in the interface description, the behaviour in the
+specification and the floorplan in the physical plan.
+
+Clocks
+------
+
+You must supply ``axi_clk`` at exactly half the frequency of ``core_clk``
+with rising edges aligned at the block's ports. The two trees inside the
+block are balanced against each other, and paths between them are timed as
+synchronous, so a phase error between the two ports eats directly into the
+setup and hold margin of the host interface. ``adc_clk`` and ``link_clk``
+have no relation to the others and may stop at any phase. The block
+tolerates any stop length, but a stop of 4 to 7 ``adc_clk`` cycles may or
+may not be reported by the clock monitor (specification, Half-turn
+entries), so the turn it hits may or may not be marked.
+
+In scan shift all four clocks run at 25 MHz, each on its own port, with
+``scan_en`` and ``test_mode`` high.
+
+Resets
+------
+
+``rst_n`` is asynchronous. Hold it low for at least 8 ``axi_clk`` cycles
+with every clock that is running toggling; a domain whose clock is stopped
+leaves reset two edges after its clock restarts. The adc and link domains
+can be reset alone through ``CONTROL``. With ``test_mode`` high every
+domain reset follows ``rst_n`` directly, so the tester controls the reset
+release in shift, and the shift constraints time ``rst_n`` against every
+clock.
+
+Stop and restart
+----------------
+
+When ``adc_clk`` stops, the adc domain freezes where it is. The core sees
+the stop through its clock monitor and through the turn markers, drops or
+marks the turns that the stop cut, and flags the next seven turns as
+settling (bit 43 of the link word, bit 31 of ``HIST_Y``). Calibration skips
+settling turns, so the gains hold through the stop. The first turn that is
+not settling is the first whose filter window follows the restart, and from
+it on x and y are exact again. No host action is needed.
+
+When ``link_clk`` stops, turn words queue in the eight-word link FIFO, and
+once it is full every further word is counted in ``LINK_DROPPED``. A word is
+never torn or offered twice. When the clock restarts, the queued words are
+delivered in order. If the link side must be emptied, for example after a
+long stop, set and clear ``CONTROL.LINK_RESET``: the queued words are
+counted as dropped and the link offers nothing until the reset is cleared.
+
+The raw pass-through has no memory of a stop: it carries whatever
+``raw_in`` holds at each ``adc_clk`` edge, two edges late, and its valid
+bit is low while the adc domain is in reset.
+
+Host set-up
+-----------
+
+After ``rst_n`` the adc domain runs with an empty sine table, so its turns
+are meaningless until it is loaded. Set ``CONTROL.ADC_RESET``, write the 512
+table words and ``NCO_STEP``, then clear ``ADC_RESET``. Table and
+``NCO_STEP`` writes with the adc domain running are refused with SLVERR.
+Write ``PILOT_REF`` and ``CAL_SHIFT`` before setting ``CAL_ENABLE``: the
+reset ``PILOT_REF`` of 0x100000 suits a pilot amplitude near ``2**20``.
+
+Hand-off views
+--------------
+
+The GDS, LEF, Liberty, netlist, SPEF and SDC views are written from the
+final database, which ``make`` does not build yet. Until then the block is
+not ready for hand-off, and ``signoff/pending`` lists what is open.
