@@ -1,0 +1,107 @@
+# Ukdahl-BPM build
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR := $(PROJECT_DIR)/build/bpm
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 4
+
+export PROJECT_DIR FLOW_HOME PDK_ROOT
+
+# Run-time copies of the SRAM views
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+VIEW_DIR := $(BUILD_DIR)/views
+SRAM_LEFS := $(SRAMS:%=$(VIEW_DIR)/%.lef)
+SRAM_LIBS := $(SRAMS:%=$(VIEW_DIR)/%_TT_1p8V_25C.lib)
+
+# Synthesis maps with the slow corner, the one that sets the clock
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_DIR)/flow/stages.mk \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) \
+	LIB_FILES="$(SLOW_LIB) $(SRAM_LIBS)"
+
+RESULTS_DIR := $(BUILD_DIR)/results/sky130hd/bpm/base
+
+.PHONY: views synth floorplan place cts route final check-floorplan check-floorplan-spoiled placement-image clean-flow \
+	bench four-state check-sram-drivers scan-shift check-clocks signoff
+
+views: $(SRAM_LEFS) $(SRAM_LIBS)
+
+# Give every SRAM input a gate area, which the kit's LEF lacks, so antenna repair sees its nets
+$(VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# Drop the 0.04 ns pin slew limit, which stops repair at the slow corner; the SDC sets the limit instead
+$(VIEW_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+synth: views
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
+	$(ORFS) synth
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+
+floorplan: views
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
+	$(ORFS) floorplan
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+
+place: views
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
+	$(ORFS) place
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+
+check-floorplan: place
+	cd $(PROJECT_DIR) && openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Spoil a copy of the placed database and require the floorplan check to fail on it
+check-floorplan-spoiled: place
+	cd $(PROJECT_DIR) && SPOILED_ODB=$(BUILD_DIR)/spoiled.odb openroad -exit -no_init scripts/spoil_floorplan.tcl
+	cd $(PROJECT_DIR) && ! FLOORPLAN_ODB=$(BUILD_DIR)/spoiled.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+placement-image: place
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/placement_image.tcl
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
+
+# Clock tree, routing and GDS
+cts: place
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
+	$(ORFS) cts
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# Project checks
+bench:
+	cd $(PROJECT_DIR) && bash tb/run.sh
+
+four-state:
+	cd $(PROJECT_DIR) && bash scripts/four_state.sh rtl
+
+check-sram-drivers:
+	cd $(PROJECT_DIR) && yosys -q -c scripts/check_sram_drivers.tcl
+
+scan-shift: place
+	cd $(PROJECT_DIR) && bash scripts/scan_shift.sh
+
+check-clocks: final
+	cd $(PROJECT_DIR) && openroad -exit -no_init scripts/check_clocks.tcl
+
+# Whole sign-off: every stage to GDS, the sign-off command and the project's own checks
+signoff: final
+	cd $(PROJECT_DIR) && signoff run signoff/bpm.toml -j $(NUM_CORES) --out build/signoff/bpm
+	cd $(PROJECT_DIR) && bash scripts/scan_shift.sh
+	cd $(PROJECT_DIR) && bash scripts/four_state.sh rtl
+	cd $(PROJECT_DIR) && bash scripts/four_state.sh $(RESULTS_DIR)/6_final.v
+	cd $(PROJECT_DIR) && yosys -q -c scripts/check_sram_drivers.tcl
+	cd $(PROJECT_DIR) && openroad -exit -no_init scripts/check_clocks.tcl
+	$(MAKE) check-floorplan

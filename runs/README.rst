@@ -1,0 +1,100 @@
+Runs
+====
+
+This folder keeps a record of every flow run that decided something, failed
+ones included, and the table below lists them all. The flow runs with
+``make place`` from the project root into ``build/bpm/``; each stage's
+database stays there, and a changed hook restarts the flow at the stage that
+sources it (``flow/stages.mk``). A change of synthesis settings needs
+``build/bpm/results/sky130hd/bpm/base/clock_period.txt`` and the ``1_*``
+results removed, because the flow does not track its own settings.
+
+Timing is measured after detailed placement at ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold, with ideal clocks, scan flops and clock gates in place,
+the functional constraints (``constraints/func.sdc``), 5% derates on cells
+and wires, 10% on the SRAMs, and the clock uncertainties. Hold before the
+clock tree only shows that nothing is grossly wrong. Overflow is the final
+density overflow of global placement; there is no routing yet, so no
+congestion overflow or DRC count. Area is the placed standard cells with taps,
+beside 2.373 mm2 of SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - WNS core / adc / axi / link (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cells (mm2), utilization
+   * - first synthesis, Kogge-Stone
+     - ``synthesis.rst``
+     - synthesis, 141,414 cells
+     -
+     -
+     -
+     -
+     -
+     - 0.878 synthesized
+   * - Booth, early ABC pass
+     - ``synthesis.rst``
+     - synthesis, 76,725 cells
+     -
+     -
+     -
+     -
+     -
+     - 0.632 synthesized
+   * - placement 1
+     - ``place_1.rst``
+     - 3_1, diverged (GPL-0305)
+     -
+     -
+     -
+     - 1.03 in the fences
+     -
+     -
+   * - placement 2
+     - ``place_2.rst``
+     - 3_3, stalled and stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - placement 3
+     - ``place_3.rst``
+     - 3_5
+     - -3.226 / -2.163 / 9.039 / -2.093
+     - -325.0
+     - 0.049
+     - 0.099
+     - not routed
+     - 0.915, 47.9%
+   * - placement 4
+     - ``place_4.rst``
+     - 3_5
+     - -1.027 / 0.736 / 8.354 / 4.979
+     - -95.5
+     - 0.049
+     - 0.100
+     - not routed
+     - 0.888, 47.5%
+   * - placement 5
+     - ``place_5.rst``
+     - 3_5
+     - PLACE5_WNS
+     - PLACE5_TNS
+     - PLACE5_HOLD
+     - PLACE5_OVERFLOW
+     - not routed
+     - PLACE5_AREA
+
+``floorplan.rst`` derives the core, the macro placement and the power grid,
+``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow
+failing once on a spoiled input. ``place.png`` is the placement of the last
+run, drawn by ``scripts/placement_image.tcl``.
