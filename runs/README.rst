@@ -84,15 +84,42 @@ beside 2.373 mm2 of SRAM.
      - 0.100
      - not routed
      - 0.888, 47.5%
-   * - placement 5
-     - ``place_5.rst``
-     - 3_5
-     - PLACE5_WNS
-     - PLACE5_TNS
-     - PLACE5_HOLD
-     - PLACE5_OVERFLOW
+   * - placement 5, core 3,493 by 2,184 um
+     - this table, ``floorplan.rst``
+     - 3_5, every floorplan and scan check passed
+     - 2.011 / 2.166 / 9.212 / 3.927
+     - 0
+     - 0.050
+     -
      - not routed
-     - PLACE5_AREA
+     - 1.003, 44.3%
+   * - back end 1, from placement 3
+     - ``back_end_1.rst``
+     - 4_cts with repair
+     - -0.113 (core)
+     - -0.176
+     - 0.031
+     -
+     -
+     - 0.962, 48.6%
+   * - back end 1
+     - ``back_end_1.rst``
+     - 5_1 global route
+     - -1.825 (core)
+     - -295.2
+     - -0.144
+     - 101 tracks
+     -
+     - 0.965, 48.7%
+   * - back end 1
+     - ``back_end_1.rst``
+     - 6_final, GDS
+     - -1.246 (extracted)
+     - -24.47
+     - -0.366
+     - 101 tracks
+     - 70,841 router markers
+     - 0.982, 48.9%
 
 ``floorplan.rst`` derives the core, the macro placement and the power grid,
 ``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow

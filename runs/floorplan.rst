@@ -16,7 +16,7 @@ synthesized cells: placement multiplies the synthesized area by 1.36. The
 synthesis chosen in ``synthesis.rst`` has 0.781 mm2, so placement is expected
 to hold 1.06 mm2 and the core needs (1.06 + 2.37) / 0.45 = 7.63 mm2. At
 1.6:1 that is 3,493.24 by 2,184.16 um (7,594 sites by 803 rows), with a 10 um
-margin to the die for the pins. ``place_5.rst`` gives the utilization that
+margin to the die for the pins. Placement 5 in the runs table gives the utilization that
 this core reached.
 
 Macros

@@ -22,7 +22,7 @@ measure. Each was run on the design and on a spoiled copy.
      - the RTL before commit ``7ca38f4``
      - ``FAIL 22 pins of 9 macros``, for example ``u_sine_table.u_macro.csb0
        driven by a flip-flop with asynchronous reset or set``
-   * - ``scripts/scan_shift.sh`` on the placed database of 08:35
+   * - ``scripts/scan_shift.sh`` on the placed database of placement 4
      - ``SCAN SHIFT PASS``: 8 chains, 11,265 flops, the walking 1 held by
        both soft reset bits (chain 2, positions 1152 and 1607)
      - one scan connection moved by an odb edit; a wrong chain length;

@@ -13,7 +13,7 @@ Split
 -----
 
 Chains stay within one clock domain. The domains held these flops in the
-placement of ``place_5.rst``:
+placement 5 (runs table):
 
 .. list-table::
    :header-rows: 1
