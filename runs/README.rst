@@ -121,6 +121,13 @@ beside 2.373 mm2 of SRAM.
      - 70,841 router markers
      - 0.982, 48.9%
 
+The repair hooks were reorganized after placement 5 (``flow/prepare_repair.tcl``
+and ``flow/place_repair.tcl``). Rerun from placement 5's global placement,
+the committed resize and detailed placement stages gave setup WNS +1.968 ns
+and TNS 0 at the slow corner, hold 0.049 ns, with every supply, constraint
+and crossing check passing. A whole ``make place`` with them had not
+finished when this table was written.
+
 ``floorplan.rst`` derives the core, the macro placement and the power grid,
 ``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow
 failing once on a spoiled input. ``place.png`` is the placement of the last
