@@ -37,10 +37,12 @@ open item.
 The design is flat, so flat timing is the sign-off timing. The SRAMs have
 only a typical Liberty view, so every figure that involves them is an
 estimate with a 10% derate. The first synthesis gave 141,414 cells against
-the estimate of about 40,000; with Booth multipliers and Brent-Kung adders
-it gives about 87,000 (runs/synthesis.rst), under the 120,000 that sign-off
-allows for a planned size of 80,000. `FIR_MACS` is 4. Three would save one
-multiply-accumulate unit, about 4,400 cells, and are not built.
+the estimate of about 40,000. The chosen synthesis (Booth multipliers,
+Brent-Kung adders, no early ABC pass) has 114,596 cells besides 3,242
+buffers and ties, 95% of the 120,000 that sign-off accepts for a planned
+size of 80,000 (runs/synthesis.rst); 46,675 of them are `nand2_1` cells in
+the Booth arrays. `FIR_MACS` is 4. Three would save one multiply-accumulate
+unit, about 4,400 cells, and are not built.
 
 Where the project's own scripts check what the command does not measure:
 `scripts/four_state.sh` (no unknown control output after reset, Icarus),
