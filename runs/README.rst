@@ -85,14 +85,14 @@ beside 2.373 mm2 of SRAM.
      - not routed
      - 0.888, 47.5%
    * - placement 5, core 3,493 by 2,184 um
-     - this table, ``floorplan.rst``
+     - ``place_5.rst``
      - 3_5, every floorplan and scan check passed
-     - 2.011 / 2.166 / 9.212 / 3.927
+     - 2.221 / 2.402 / 8.770 / 4.344
      - 0
-     - 0.050
-     -
+     - 0.033
+     - 0.099
      - not routed
-     - 1.003, 44.3%
+     - 1.006, 44.4%
    * - back end 1, from placement 3
      - ``back_end_1.rst``
      - 4_cts with repair
@@ -121,12 +121,10 @@ beside 2.373 mm2 of SRAM.
      - 70,841 router markers
      - 0.982, 48.9%
 
-The repair hooks were reorganized after placement 5 (``flow/prepare_repair.tcl``
-and ``flow/place_repair.tcl``). Rerun from placement 5's global placement,
-the committed resize and detailed placement stages gave setup WNS +1.968 ns
-and TNS 0 at the slow corner, hold 0.049 ns, with every supply, constraint
-and crossing check passing. A whole ``make place`` with them had not
-finished when this table was written.
+Placement 5 is a whole ``make place`` with the repair hooks as committed
+(``flow/prepare_repair.tcl`` and ``flow/place_repair.tcl``); its first pass,
+before the port buffers, constants and ``scan_en`` tree were handled there,
+gave 2.011 / 2.166 / 9.212 / 3.927 ns at 44.3%.
 
 ``floorplan.rst`` derives the core, the macro placement and the power grid,
 ``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow

@@ -90,3 +90,9 @@ tolerances:
      - no plain flop; eight chains from ``scan_in`` to ``scan_out``, each on its
        own clock, within two flops of the others of its domain, none ending on
        a synchronizer first stage, every scan flop in exactly one
+
+``signoff run signoff/bpm.toml --early`` on the placed database of
+``place_5.rst`` passed lock, constrained, exceptions, sdc and the tap rule in
+both modes (``SIGNOFF PARTIAL``, 5 passed). It notes that the hold false paths
+on the clears of the reset synchronizers clocked by core_clk lie inside one
+clock, which the constraints' reason has to carry.

@@ -31,8 +31,8 @@ edge and the register 20 um inside it, level with the pin; detailed placement
 then legalizes both. Moving the register without its port buffer, as a first
 version did, left the buffer where global placement had put it, in the middle
 of the die, and ``raw_out[65]`` took 5.8 ns from its register to the pin;
-with the buffer moved too the raw paths leave 5.0 ns (``raw_out``) and 5.4 ns
-(``raw_in``) of slack. On every later placement ``scripts/check_floorplan.tcl``
+with the buffer moved too the raw paths leave 5.2 ns (``raw_out``) and 6.0 ns
+(``raw_in``) of slack (``place_5.rst``). On every later placement ``scripts/check_floorplan.tcl``
 found all 132 registers within 100 um of their edge.
 
 .. list-table::

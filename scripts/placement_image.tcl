@@ -46,5 +46,5 @@ gui::clear_selections
 
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -width 1200 $png_file
+save_image -area $area -width 800 $png_file
 puts "Wrote $png_file"

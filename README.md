@@ -26,8 +26,8 @@ open item.
 | bench runs | all pass | 10 of 10 | `signoff --only bench` |
 | mutants caught | 85% of 30, 70% of 20 | 100%, 90% | `signoff --only mutants` |
 | RTL lines, branches covered | 90%, 90% | 99.6%, 99.0% | `signoff --only coverage` |
-| setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns | +2.01 core, +2.17 adc, +9.21 axi, +3.93 link | placement 5 |
-| utilization after placement | 45% | 44.3% (core 3,493 by 2,184 um) | placement 5 |
+| setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns | +2.22 core, +2.40 adc, +8.77 axi, +4.34 link | placement 5 |
+| utilization after placement | 45% | 44.4% (core 3,493 by 2,184 um) | placement 5 |
 | clock skew / insertion, ss | 0.6 ns / 3.5 ns | 1.39 / 5.10 ns on core_clk | back end 1 (placement 3) |
 | setup / hold after routing, extracted | 0 / 0 | -1.25 / -0.37 ns | back end 1 (placement 3) |
 | static IR drop | 3% per rail | not yet measured | |
