@@ -5,6 +5,8 @@ BUILD_DIR := $(PROJECT_DIR)/build/bpm
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 4
+# Routing and finishing run on more threads; each count is fixed, so runs repeat exactly
+ROUTE_CORES ?= 8
 
 export PROJECT_DIR FLOW_HOME PDK_ROOT
 
@@ -22,9 +24,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_DIR)/
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) \
 	LIB_FILES="$(SLOW_LIB) $(SRAM_LIBS)"
 
+ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_DIR)/flow/stages.mk \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) NUM_CORES=$(ROUTE_CORES) \
+	LIB_FILES="$(SLOW_LIB) $(SRAM_LIBS)"
+
 RESULTS_DIR := $(BUILD_DIR)/results/sky130hd/bpm/base
 
-.PHONY: views synth floorplan place cts route final check-floorplan check-floorplan-spoiled placement-image clean-flow \
+.PHONY: views synth floorplan place cts grt route final check-floorplan check-floorplan-spoiled placement-image clean-flow \
 	bench four-state check-sram-drivers scan-shift check-clocks signoff
 
 views: $(SRAM_LEFS) $(SRAM_LIBS)
@@ -74,11 +80,20 @@ cts: place
 	$(ORFS) cts
 	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
 
-route: cts
-	$(ORFS) route
+grt: cts
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
+	$(ORFS_ROUTE) grt
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+
+route: grt
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
+	$(ORFS_ROUTE) route
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
 
 final: route
-	$(ORFS) finish
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
+	$(ORFS_ROUTE) finish
+	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
 
 # Project checks
 bench:

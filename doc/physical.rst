@@ -115,6 +115,31 @@ that drive them, because a read leaves only the second half of the cycle.
 ``adc_clk`` reaches both the west front end and the east pass-through stage,
 across 3.5 mm. The first tree figures are in ``runs/back_end_1.rst``.
 
+As built (``flow/cts_trunk.tcl``, ``flow/cts_sinks.tcl``,
+``flow/cts_balance.tcl``; figures in ``runs/clock_tree.rst``):
+
+- Each port drives a clkbuf_16 beside it. The roots of ``core_clk``,
+  ``axi_clk`` and the adc_clk west tree stay there (FIRM) and drive the
+  tree builder's first buffer at the centre of their registers. ``link_clk``
+  and the adc_clk east branch, whose registers are 1.9 and 4.4 mm away, get
+  a trunk of clkbuf_16 repeaters at most 1.5 mm apart to a tap that the
+  builder moves to their centre.
+- The ``adc_clk`` port moves along the north edge, once the registers are
+  placed, to the first free track east of the sine table nearest to the
+  centre of the front end (x 757.85 um).
+- SRAM clock pins and clock gates are taken off the clocks before the tree
+  builder and join the register trees after it: each at the nearest leaf
+  (through a clkbuf_8 beside the leaf driver when the pin is over 150 um
+  away), then up the tree while that brings it, or its gated registers,
+  nearer to the clock's mean.
+- The adc_clk west tree gets clkbuf_2 cells in front until the two branches'
+  means meet; axi_clk gets delay cells in front until its mean is within
+  0.2 ns of core_clk's.
+
+The targets are missed on placement parasitics: core_clk 0.93 ns of skew and
+4.45 ns of insertion delay, adc_clk 0.68 and 3.78 ns, axi_clk 3.92 ns of
+insertion delay (delayed to the core mean).
+
 Budgets
 -------
 

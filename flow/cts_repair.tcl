@@ -2,7 +2,8 @@
 # The port budgets count from the mean clock arrival at the port registers, which exists only once the
 # tree is built and balanced, so the SDC is read again with the tree marked as built before any repair.
 
-# Buffer the clock roots and balance axi_clk
+# Join the SRAM clock pins to the trees, balance the gated trees and the adc_clk branches, and axi_clk
+source $::env(PROJECT_DIR)/flow/cts_sinks.tcl
 source $::env(PROJECT_DIR)/flow/cts_balance.tcl
 
 # Read the constraints against the built tree

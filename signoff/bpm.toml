@@ -16,13 +16,22 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The SRAMs' LEFs as the layout was made with them: the kit's, with a gate area on each input pin
+# (the Makefile's views target), so that antenna repair and the antenna check see the nets into them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/bpm/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/bpm/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# The SRAMs' Liberty limits their input slew to 0.04 ns, which no cell meets at the slow corner
+[[timing.macro_pin]]
+name = ["*/u_macro/*"]
+reason = "the SRAM views limit input slew to 0.04 ns, which no sky130_fd_sc_hd driver meets at ss_100C_1v60; the pins are held to the SDC's 0.75 ns limit instead"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
