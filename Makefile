@@ -30,7 +30,7 @@ ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT
 
 RESULTS_DIR := $(BUILD_DIR)/results/sky130hd/bpm/base
 
-.PHONY: views synth floorplan place cts grt route final check-floorplan check-floorplan-spoiled placement-image clean-flow \
+.PHONY: views synth floorplan place cts grt route final check-floorplan check-floorplan-spoiled placement-image layout-image clean-flow \
 	bench four-state check-sram-drivers scan-shift check-clocks signoff
 
 views: $(SRAM_LEFS) $(SRAM_LIBS)
@@ -70,6 +70,10 @@ check-floorplan-spoiled: place
 
 placement-image: place
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/placement_image.tcl
+
+layout-image: final
+	cd $(PROJECT_DIR) && LAYOUT_ROUTED=1 PLACEMENT_ODB=$(RESULTS_DIR)/6_final.odb PLACEMENT_PNG=runs/layout.png \
+		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/placement_image.tcl
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
@@ -111,12 +115,6 @@ scan-shift: place
 check-clocks: final
 	cd $(PROJECT_DIR) && openroad -exit -no_init scripts/check_clocks.tcl
 
-# Whole sign-off: every stage to GDS, the sign-off command and the project's own checks
+# Whole sign-off: every stage to GDS, then the sign-off command and the project's own checks
 signoff: final
-	cd $(PROJECT_DIR) && signoff run signoff/bpm.toml -j $(NUM_CORES) --out build/signoff/bpm
-	cd $(PROJECT_DIR) && bash scripts/scan_shift.sh
-	cd $(PROJECT_DIR) && bash scripts/four_state.sh rtl
-	cd $(PROJECT_DIR) && bash scripts/four_state.sh $(RESULTS_DIR)/6_final.v
-	cd $(PROJECT_DIR) && yosys -q -c scripts/check_sram_drivers.tcl
-	cd $(PROJECT_DIR) && openroad -exit -no_init scripts/check_clocks.tcl
-	$(MAKE) check-floorplan
+	cd $(PROJECT_DIR) && ROUTE_CORES=$(ROUTE_CORES) NUM_CORES=$(NUM_CORES) bash scripts/signoff_all.sh

@@ -19,7 +19,7 @@ export TNS_END_PERCENT = 10
 # Capacity cut on met1 to met4 by 0.3, 0.2, 0.05 and 0.05 (route_global_setup.tcl). Congestion is
 # allowed so that the stage ends, and route_antennas.tcl then stops the flow if more than 400 tracks
 # are over; detailed routing starts only from a global route judged from its congestion report.
-# Antennas are repaired there too, with a margin, in place of the flow's own repair.
+# Antennas are not repaired in this pass (below).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_global_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_antennas.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
@@ -29,5 +29,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # routed database, whose remaining misses go to the scripted ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing, to convergence, then one round of antenna repair and routing again
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Detailed routing, to convergence
+# Antenna repair after it (MAX_REPAIR_ANTENNAS_ITER_DRT) routes the design again, which this first full
+# pass leaves out; check_antennas counts what is left (reports/drt_antennas.log).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -1,4 +1,4 @@
-# After global routing: the overflow bound, then antenna repair
+# After global routing: the overflow bound and the antenna count
 
 # Bound the overflow that detailed routing starts from
 # Global routing runs with -allow_congestion because gcells on the pin rows of the SRAMs stay one or two
@@ -23,8 +23,8 @@ if {$overflow > $overflow_limit} {
 }
 utl::info FLW 1131 "global routing is $overflow tracks over (bound $overflow_limit)"
 
-# Antenna repair on global routes
-# The margin of 30 percent covers the longer wires that detailed routing makes from the guides.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Antennas on the global routes, counted only
+# Repair here (5 rounds, 30% margin) inserted 771 jumpers and 3,090 diodes and then spent over 30
+# minutes rerouting the touched nets through the congested pin rows without an end (runs/route_1.rst).
+# This pass repairs no antennas; the flow's repair after detailed routing is left out too (back_end.mk).
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -2,7 +2,8 @@
 # Draws the placed database with each group of units in its own colour and writes a PNG.
 # Run headless from the project root:
 #   QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/placement_image.tcl
-# PLACEMENT_ODB and PLACEMENT_PNG override the database and the picture.
+# PLACEMENT_ODB and PLACEMENT_PNG override the database and the picture; with LAYOUT_ROUTED set, the
+# signal and clock wires are drawn too (make layout-image).
 
 set odb_file build/bpm/results/sky130hd/bpm/base/3_place.odb
 set png_file runs/place.png
@@ -24,6 +25,10 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Nets/*" visible false
+if {[info exists ::env(LAYOUT_ROUTED)]} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+}
 
 # Colour the units, one highlight group each
 set groups {

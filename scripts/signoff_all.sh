@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Sign-off of the built design: the sign-off command and the project's own checks
+# Every step runs whatever the ones before gave; the script fails if any step failed. Each step's log
+# is in build/signoff/steps/. Run from make signoff, after make final.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/bpm/results/sky130hd/bpm/base
+steps=build/signoff/steps
+mkdir -p "$steps"
+failed=0
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@" > "$steps/$name.log" 2>&1; then
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+        failed=$((failed + 1))
+    fi
+    tail -n 3 "$steps/$name.log"
+}
+
+step signoff signoff run signoff/bpm.toml -j "${ROUTE_CORES:-8}" --out build/signoff/bpm
+step scan-shift bash scripts/scan_shift.sh "$results/6_final.odb"
+step four-state-rtl bash scripts/four_state.sh rtl
+step four-state-netlist bash scripts/four_state.sh "$results/6_final.v"
+step sram-drivers yosys -q -c scripts/check_sram_drivers.tcl
+step clocks openroad -exit -no_init scripts/check_clocks.tcl
+step floorplan openroad -exit -no_init -threads "${NUM_CORES:-4}" scripts/check_floorplan.tcl
+
+echo "signoff_all: $failed steps failed"
+[ "$failed" -eq 0 ]

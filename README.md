@@ -53,6 +53,23 @@ chains, layers) and `scripts/check_sram_drivers.tcl` (every SRAM input from
 a flip-flop without reset). Each was seen to fail on a spoiled input
 (runs/checks.rst).
 
+## Outline and RTL freeze
+
+The die is 3,513.24 by 2,204.16 um and the core 3,493.24 by 2,184.16 um
+(10 um margin), sized so that the placed cells with taps fill 45% of the
+core outside the SRAMs (runs/floorplan.rst); from the freeze on, this
+outline is a sign-off goal.
+
+The RTL is frozen at commit `7ca38f4` ("Drive every SRAM input from
+flip-flops without reset"). On it, `signoff --only coverage` gives 99.57%
+of lines and 99.02% of branches, with no exclusion. The misses are the
+CORDIC's output clamp (four lines, unreachable) and the polynomial
+saturation (unreachable with 18-bit coefficients), both stated in the
+specification, and the branch of the register file's table read in which
+the SRAM port is not yet free. From the freeze on, CI runs coverage
+too, and an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
