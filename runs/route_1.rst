@@ -58,3 +58,29 @@ minutes on one thread rerouting the touched nets (a stack sample showed
 maze routing) and was stopped. The flow now only counts antennas after
 global routing and repairs them once after detailed routing
 (``MAX_REPAIR_ANTENNAS_ITER_DRT = 1``).
+
+Detailed routing
+----------------
+
+From that global route, detailed routing on 8 threads converged in 18
+iterations and 22 minutes (26 minutes for the stage), to no violation:
+
+.. code-block:: text
+
+   iteration   0      1      2      3     4    5   6   7   8 ... 17  18
+   violations  70131  38189  34093  4099  268  91  44  44  26 ...  4   0
+
+The first iteration's 70,131 were mostly met1 shorts (40,398) and met1
+spacing (11,893): global routing had put 45% of the wire on met1. The
+routed design has 4.85 m of wire (met1 2.10 m, met2 1.56 m, met3 1.04 m,
+met4 0.15 m) and 840,485 vias. check_antennas then found 677 nets (733
+pins) over the antenna rules; this pass repairs none.
+
+The flow's final report (``6_finish.rpt``, extracted parasitics with both
+corners loaded in one session) gives setup WNS -0.63 ns and TNS -59.18 ns,
+all in core_clk, 711 pins over the slew limit and 71 over their capacitance
+limit. The worst path runs from the link FIFO's read-pointer synchronizer
+through the full flag to the storage enables; 1.74 ns of it is one buf_4
+driving a 0.38 pF wire (slew 1.62 ns at its output, 1.89 ns at the load),
+a net that no repair has seen since placement, because this pass leaves
+out the repair on global-route parasitics (``SKIP_INCREMENTAL_REPAIR``).
