@@ -48,8 +48,8 @@ First review
      - The soft reset bits are gated off by ``test_mode`` and the
        synchronizers' clear is ``rst_n`` alone in shift.
      - ``test=link`` (``ADC_RESET`` and ``LINK_RESET`` have no effect with
-       ``test_mode`` high); scan shift simulation of the final netlist,
-       not yet run
+       ``test_mode`` high); ``scripts/scan_shift.sh`` on the routed
+       database of route 1 (8 chains, the R3 walk unloads unchanged)
    * - DR-4
      - A host write of a table word while the NCO reads it on the
        asynchronous adc_clk gives an unspecified LO sample.
@@ -63,7 +63,9 @@ First review
      - high
      - Integrators, combs and calibration integrators are reset, gains
        reset to unity, and turns after any reset settle.
-     - ``scripts/four_state.sh`` on RTL (routed netlist not yet run),
+     - ``scripts/four_state.sh`` on RTL; on the routed netlist of route 1
+       every functional output is known after reset but ``scan_out`` is
+       not (listed open in ``signoff/pending``),
        ``test=calibration`` (cal_off case, unity gains)
    * - DR-6
      - Calibration integrated the error against the raw pilot amplitude,

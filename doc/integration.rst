@@ -67,6 +67,12 @@ reset ``PILOT_REF`` of 0x100000 suits a pilot amplitude near ``2**20``.
 Hand-off views
 --------------
 
-The GDS, LEF, Liberty, netlist, SPEF and SDC views are written from the
-final database, which ``make`` does not build yet. Until then the block is
-not ready for hand-off, and ``signoff/pending`` lists what is open.
+``make final`` builds the final database, GDS, netlist, DEF and SPEF
+(``build/bpm/results/sky130hd/bpm/base/6_final.*``). The abstract (LEF) and
+the timing views (Liberty, one session for each corner) are not written by
+any target yet. The block is not ready for hand-off: ``signoff/pending``
+lists what is open.
+
+The ``adc_clk`` port is placed during the clock tree stage, on the north
+edge above the front end (x 757.85 um), not where the pin placement of the
+floorplan put it (Physical plan, section Clocks).

@@ -120,6 +120,42 @@ beside 2.373 mm2 of SRAM.
      - 101 tracks
      - 70,841 router markers
      - 0.982, 48.9%
+   * - clock trees, trial 7 (``make cts``), from placement 5
+     - ``clock_tree.rst``
+     - 4_cts with repair
+     - 2.009 (worst, slow corner)
+     - 0
+     - 0.028
+     -
+     -
+     - 45%
+   * - route 1
+     - ``route_1.rst``
+     - 5_1 global route
+     - -1.03 (core)
+     - -172.12
+     -
+     - 355 tracks, on the SRAM pin rows
+     -
+     - 45%
+   * - route 1
+     - ``route_1.rst``
+     - 5_2 detailed route
+     -
+     -
+     -
+     -
+     - 0 router markers after 18 iterations
+     -
+   * - route 1, ``make signoff``
+     - ``signoff.rst``
+     - 6_final, GDS, sign-off
+     - -1.184 (core, sign-off)
+     - -237.1
+     - -0.070
+     - 355 tracks
+     - routing and LVS pass; 677 antenna nets
+     - 45%
 
 Placement 5 is a whole ``make place`` with the repair hooks as committed
 (``flow/prepare_repair.tcl`` and ``flow/place_repair.tcl``); its first pass,
@@ -129,4 +165,6 @@ gave 2.011 / 2.166 / 9.212 / 3.927 ns at 44.3%.
 ``floorplan.rst`` derives the core, the macro placement and the power grid,
 ``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow
 failing once on a spoiled input. ``place.png`` is the placement of the last
-run, drawn by ``scripts/placement_image.tcl``.
+run and ``layout.png`` the routed layout of route 1, both drawn by
+``scripts/placement_image.tcl`` (``make placement-image``,
+``make layout-image``).

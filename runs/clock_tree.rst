@@ -152,3 +152,15 @@ The repair after the tree (``flow/cts_repair.tcl``) found setup met (worst
 +2.025 ns) and 880 hold endpoints (worst -0.145 ns) and inserted 722 hold
 buffers: setup +2.009 ns and hold +0.028 ns at the end, on placement
 parasitics with both corners loaded.
+
+On the routed layout
+--------------------
+
+``scripts/check_clocks.tcl`` on the final database of route 1 with its
+extracted parasitics (``runs/signoff.rst``), at ss_100C_1v60: core_clk skew
+1.269 ns and insertion 4.660 ns, axi_clk 0.031 and 3.747 ns, adc_clk 0.524
+and 3.187 ns, link_clk 0.536 and 3.337 ns. adc_clk and link_clk meet both
+targets at every corner and in both modes; core_clk misses skew at tt
+(0.757 ns) too, and every clock meets both at ff_n40C_1v95. Sign-off's own
+clock check finds the link_clk port registers 0.552 ns from their mean
+(limit 0.5 ns) and ten link_clk clock pins over 150 ps of slew at tt.

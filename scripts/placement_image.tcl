@@ -26,6 +26,7 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Nets/*" visible false
 if {[info exists ::env(LAYOUT_ROUTED)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Nets/Clock" visible true
 }
@@ -51,5 +52,6 @@ gui::clear_selections
 
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -width 800 $png_file
+set width [expr {[info exists ::env(LAYOUT_ROUTED)] ? 560 : 800}]
+save_image -area $area -width $width $png_file
 puts "Wrote $png_file"

@@ -10,31 +10,40 @@ history, read over AXI4-Lite, and to the link block as one 64-bit word. It
 is one flat block, `bpm`, on sky130hd with nine SRAMs and four clocks, two
 of which stop and restart while the core runs.
 
-![placed layout](runs/place.png)
+![routed layout](runs/layout.png)
 
-**Status: not signed off.** `make place` builds the design through
-placement with timing met at the slow corner; a first back-end pass on an
-earlier placement reached a GDS with every class of violation still open.
-The figures below come from the RTL of commit `7ca38f4` and the runs named
-beside them (runs/README.rst has each run). `signoff/pending` lists every
-open item.
+**Status: not signed off.** `make signoff` builds `bpm` to GDS and runs the
+sign-off command in both modes at three corners, then the project's own
+checks (`scripts/signoff_all.sh`). On the routed database of route 1 the
+layout is clean (no router marker, DRC and LVS pass), and timing, slew,
+antennas, clock targets and the RTL proof are open. The figures below come
+from the RTL of commit `7ca38f4` and the runs named beside them
+(runs/README.rst has each run, runs/signoff.rst the sign-off).
+`signoff/pending` lists every open item with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| turn interval (throughput run) | at most 66 core cycles | 66 | `signoff --only bench` |
-| turn-closing sample to link word | at most 170 core cycles | 140 | `signoff --only bench` |
-| bench runs | all pass | 10 of 10 | `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 | 100%, 90% | `signoff --only mutants` |
-| RTL lines, branches covered | 90%, 90% | 99.6%, 99.0% | `signoff --only coverage` |
-| setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns | +2.22 core, +2.40 adc, +8.77 axi, +4.34 link | placement 5 |
-| utilization after placement | 45% | 44.4% (core 3,493 by 2,184 um) | placement 5 |
-| clock skew / insertion, ss | 0.6 ns / 3.5 ns | 1.39 / 5.10 ns on core_clk | back end 1 (placement 3) |
-| setup / hold after routing, extracted | 0 / 0 | -1.25 / -0.37 ns | back end 1 (placement 3) |
-| static IR drop | 3% per rail | not yet measured | |
-| routing markers | 0 | 70,841 | back end 1 (placement 3) |
-| DRC, LVS | clean | not run | |
+| turn interval (throughput run) | at most 66 core cycles | 66 | sign-off run 1 |
+| turn-closing sample to link word | at most 170 core cycles | 140 | sign-off run 1 |
+| bench runs, RTL and final netlist | all pass | 16 of 16 items; gatesim 20 of 20 | sign-off run 1 |
+| mutants caught | 85% of 30, 70% of 20 | 100%, 90% | sign-off run 1 |
+| RTL lines, branches covered | 90%, 90% | 99.57%, 99.02% | sign-off run 1 |
+| die, core (45% rule) | 3,513.24 x 2,204.16 um | as planned; 45.1% utilization | sign-off run 1 |
+| setup, ss_100C_1v60, extracted | 0 | -1.184 ns, 444 endpoints | sign-off run 1 |
+| hold, every corner, func | 0 | -0.070 ns ff, -0.106 ns tt | sign-off run 1 |
+| removal, shift | 0 | -0.896 ns (`rst_n` to 28 AXI registers) | sign-off run 1 |
+| slew 0.75 ns, capacitance | no pin over | 779 and 68 pins over at ss | sign-off run 1 |
+| clock skew / insertion, ss | 0.6 ns / 3.5 ns | core_clk 1.269 / 4.660, axi_clk insertion 3.747, adc_clk 0.524 / 3.187, link_clk 0.536 / 3.337 | `scripts/check_clocks.tcl`, route 1 |
+| static IR drop | 3% per rail | 0.068% (fed at the 80 met5 pin shapes) | sign-off run 1 |
+| power at tt | | 168.2 mW (SRAMs 79.3 mW) | sign-off run 1 |
+| routing markers, opens, shorts | 0 | 0 | sign-off run 1 |
+| antenna nets | 0 | 677 | sign-off run 1 |
+| DRC, LVS | clean | clean (SRAMs black boxes, density not checked) | sign-off run 1 |
+| scan shift, every chain, final layout | passes | passes (8 chains, R3 walk) | `scripts/scan_shift.sh`, route 1 |
+| no unknown control output after reset | RTL and routed netlist | RTL passes; netlist fails on `scan_out` only | `scripts/four_state.sh`, route 1 |
 
-The design is flat, so flat timing is the sign-off timing. The SRAMs have
+The design is flat, so flat timing is the sign-off timing: `signoff`
+times the whole layout at once, and no block has timing views of its own. The SRAMs have
 only a typical Liberty view, so every figure that involves them is an
 estimate with a 10% derate. The first synthesis gave 141,414 cells against
 the estimate of about 40,000. The chosen synthesis (Booth multipliers,
@@ -86,9 +95,20 @@ cannot find.
 bash .ci/run
 ```
 
-It runs `signoff` on the lock, design, bench and mutants, the flow through
+It runs `signoff` on the lock, design, bench, coverage and mutants, the
+four-state reset run on the RTL and the SRAM driver check, the flow through
 placement (`make place`), `signoff --early` on the placed database and the
-floorplan and scan check (`make check-floorplan`).
+floorplan and scan check (`make check-floorplan`). It leaves out the clock
+tree, routing and the whole sign-off, which `make signoff` runs: about
+2 hours for placement, 25 minutes for the tree, 45 for routing, 10 for the
+GDS and 40 for the sign-off command on this machine (route 1).
+
+| make target | what it does |
+|---|---|
+| `place`, `cts`, `grt`, `route`, `final` | the flow to each stage (4 threads to placement and the tree, `ROUTE_CORES` = 8 after) |
+| `signoff` | `final`, then `scripts/signoff_all.sh`: the sign-off command and every own check |
+| `bench`, `four-state`, `check-sram-drivers`, `scan-shift`, `check-clocks`, `check-floorplan` | single checks |
+| `placement-image`, `layout-image` | `runs/place.png`, `runs/layout.png` |
 
 ## Layout of the repository
 
