@@ -147,9 +147,9 @@ beside 2.373 mm2 of SRAM.
      -
      - 0 router markers after 18 iterations
      -
-   * - route 1, ``make signoff``
+   * - route 1, ``make signoff`` (runs 1 and 2)
      - ``signoff.rst``
-     - 6_final, GDS, sign-off
+     - 6_final, GDS, SIGNOFF OPEN
      - -1.184 (core, sign-off)
      - -237.1
      - -0.070

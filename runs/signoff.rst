@@ -65,7 +65,23 @@ below). Its figures:
    * - record (open)
      - ``runs/signoff.csv`` is written only from a passing run
 
-Own checks in the same run:
+Sign-off run 2
+--------------
+
+The same ``make signoff`` with the stale rows removed and the own checks'
+figures written into ``signoff/pending`` took 2,071 s for the sign-off
+command and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bpm (not signed off): 24 passed; open: rtl, antenna, slack,
+   clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals run 1's (the two reports differ only in the RTL
+simulation's run time). Every failing item is one of the rows of
+``signoff/pending``; the design is not signed off.
+
+Own checks, the same in both runs:
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +112,33 @@ The core_clk skew at ss on the routed layout (1.27 ns) is larger than on
 placement parasitics (0.93 ns): the gates and SRAM buffers that climbed the
 tree load its upper nets with long wires (``clock_tree.rst``).
 
+Worst paths
+-----------
+
+Setup at ss_100C_1v60 (``timing/func/ss_100C_1v60/setup.rpt``, load in fF,
+slew and delay in ns), the link FIFO's full flag into its storage enables:
+
+.. code-block:: text
+
+   Startpoint: u_link_tx/u_link_fifo/g_pointer_sync[2].u_rd_gray_sync/q$_DFF_PN0_
+   Endpoint: u_link_tx/u_link_fifo/storage_q[4][45]$_DFFE_PP_
+        1   87.5150    0.3854    0.4850    7.8404 ^ u_link_tx/u_link_fifo/place17373/X (buf_4)
+        1  410.3335    1.7225    1.1633    9.0038 ^ u_link_tx/u_link_fifo/place17372/X (buf_4)
+        2   60.8566    0.2983    1.7955   10.7992 ^ u_link_tx/u_link_fifo/place17371/X (buf_4)
+                                          16.9593   data arrival time
+                                          15.7750   data required time
+                                          -1.1842   slack (VIOLATED)
+
+A buf_4 from placement drives 410 fF of routed wire; the slew at its load
+costs the next buffer 1.8 ns. No repair has seen this net since placement.
+
+Hold at ff_n40C_1v95 (``timing/func/ff_n40C_1v95/hold.rpt``): the launch
+reaches ``u_cordic/out_magnitude[7]`` through tree levels 1 to 3 that each
+drive two buffers (78 to 88 fF), the capture reaches
+``u_cordic/scale_plus_q[40]`` through ``clkbuf_1_0_0`` and ``clkbuf_2_0_0``,
+which drive 185 fF each: the clock gates and SRAM buffers that climbed the
+tree hang on these nets, and the capture clock arrives late.
+
 A trial that repairs on global-route parasitics
 -----------------------------------------------
 
@@ -105,6 +148,12 @@ detailed routing, on 6 threads in ``build/bpm_r2`` (settings on the command
 line, not committed). At global route, ``repair_design`` found 181 slew
 and 70 capacitance misses and inserted 317 buffers (353 s), and
 ``repair_timing`` took setup from -0.083 ns to +0.041 ns and inserted 26
-hold buffers. Its detailed routing had not ended when this record was
-written, so it is not signed off; it is the starting point of the next
-pass.
+hold buffers. Detailed routing converged to no violation; the antenna
+repair after it and a second detailed routing left 91 antenna nets (677 in
+route 1). The flow's final report (extracted, both corners in one session)
+gives setup WNS 0.00 and TNS 0.00 ns, 404 pins over the slew limit and 18
+over capacitance (711 and 71 in the same report of route 1); the worst
+slews (1.92 ns) are on nets that the antenna repair loaded with diodes
+after the last repair of slew. This trial ran after sign-off run 1 and was
+not signed off; it is the starting point of the next pass, with a slew
+repair after the antenna repair.

@@ -18,27 +18,29 @@ checks (`scripts/signoff_all.sh`). On the routed database of route 1 the
 layout is clean (no router marker, DRC and LVS pass), and timing, slew,
 antennas, clock targets and the RTL proof are open. The figures below come
 from the RTL of commit `7ca38f4` and the runs named beside them
-(runs/README.rst has each run, runs/signoff.rst the sign-off).
-`signoff/pending` lists every open item with its figure.
+(runs/README.rst has each run, runs/signoff.rst the sign-off). The last
+`make signoff` ended `SIGNOFF OPEN`: 24 checks passed and rtl, antenna,
+slack, clocks, electrical and record are open; `signoff/pending` lists
+every open item with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| turn interval (throughput run) | at most 66 core cycles | 66 | sign-off run 1 |
-| turn-closing sample to link word | at most 170 core cycles | 140 | sign-off run 1 |
-| bench runs, RTL and final netlist | all pass | 16 of 16 items; gatesim 20 of 20 | sign-off run 1 |
-| mutants caught | 85% of 30, 70% of 20 | 100%, 90% | sign-off run 1 |
-| RTL lines, branches covered | 90%, 90% | 99.57%, 99.02% | sign-off run 1 |
-| die, core (45% rule) | 3,513.24 x 2,204.16 um | as planned; 45.1% utilization | sign-off run 1 |
-| setup, ss_100C_1v60, extracted | 0 | -1.184 ns, 444 endpoints | sign-off run 1 |
-| hold, every corner, func | 0 | -0.070 ns ff, -0.106 ns tt | sign-off run 1 |
-| removal, shift | 0 | -0.896 ns (`rst_n` to 28 AXI registers) | sign-off run 1 |
-| slew 0.75 ns, capacitance | no pin over | 779 and 68 pins over at ss | sign-off run 1 |
+| turn interval (throughput run) | at most 66 core cycles | 66 | sign-off run 2 |
+| turn-closing sample to link word | at most 170 core cycles | 140 | sign-off run 2 |
+| bench runs, RTL and final netlist | all pass | 16 of 16 items; gatesim 20 of 20 | sign-off run 2 |
+| mutants caught | 85% of 30, 70% of 20 | 100%, 90% | sign-off run 2 |
+| RTL lines, branches covered | 90%, 90% | 99.57%, 99.02% | sign-off run 2 |
+| die, core (45% rule) | 3,513.24 x 2,204.16 um | as planned; 45.1% utilization | sign-off run 2 |
+| setup, ss_100C_1v60, extracted | 0 | -1.184 ns, 444 endpoints | sign-off run 2 |
+| hold, every corner, func | 0 | -0.070 ns ff, -0.106 ns tt | sign-off run 2 |
+| removal, shift | 0 | -0.896 ns (`rst_n` to 28 AXI registers) | sign-off run 2 |
+| slew 0.75 ns, capacitance | no pin over | 779 and 68 pins over at ss | sign-off run 2 |
 | clock skew / insertion, ss | 0.6 ns / 3.5 ns | core_clk 1.269 / 4.660, axi_clk insertion 3.747, adc_clk 0.524 / 3.187, link_clk 0.536 / 3.337 | `scripts/check_clocks.tcl`, route 1 |
-| static IR drop | 3% per rail | 0.068% (fed at the 80 met5 pin shapes) | sign-off run 1 |
-| power at tt | | 168.2 mW (SRAMs 79.3 mW) | sign-off run 1 |
-| routing markers, opens, shorts | 0 | 0 | sign-off run 1 |
-| antenna nets | 0 | 677 | sign-off run 1 |
-| DRC, LVS | clean | clean (SRAMs black boxes, density not checked) | sign-off run 1 |
+| static IR drop | 3% per rail | 0.068% (fed at the 80 met5 pin shapes) | sign-off run 2 |
+| power at tt | | 168.2 mW (SRAMs 79.3 mW) | sign-off run 2 |
+| routing markers, opens, shorts | 0 | 0 | sign-off run 2 |
+| antenna nets | 0 | 677 | sign-off run 2 |
+| DRC, LVS | clean | clean (SRAMs black boxes, density not checked) | sign-off run 2 |
 | scan shift, every chain, final layout | passes | passes (8 chains, R3 walk) | `scripts/scan_shift.sh`, route 1 |
 | no unknown control output after reset | RTL and routed netlist | RTL passes; netlist fails on `scan_out` only | `scripts/four_state.sh`, route 1 |
 
