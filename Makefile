@@ -30,6 +30,13 @@ ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT
 
 RESULTS_DIR := $(BUILD_DIR)/results/sky130hd/bpm/base
 
+# A flow stage between content-based dates: unchanged inputs get back their recorded dates first
+define flow_stage
+cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
+$(1)
+cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+endef
+
 .PHONY: views synth floorplan place cts grt route final check-floorplan check-floorplan-spoiled placement-image layout-image clean-flow \
 	bench four-state check-sram-drivers scan-shift check-clocks signoff
 
@@ -46,19 +53,13 @@ $(VIEW_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
 synth: views
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
-	$(ORFS) synth
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+	$(call flow_stage,$(ORFS) synth)
 
 floorplan: views
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
-	$(ORFS) floorplan
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+	$(call flow_stage,$(ORFS) floorplan)
 
 place: views
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
-	$(ORFS) place
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+	$(call flow_stage,$(ORFS) place)
 
 check-floorplan: place
 	cd $(PROJECT_DIR) && openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -80,24 +81,16 @@ clean-flow:
 
 # Clock tree, routing and GDS
 cts: place
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
-	$(ORFS) cts
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+	$(call flow_stage,$(ORFS) cts)
 
 grt: cts
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
-	$(ORFS_ROUTE) grt
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+	$(call flow_stage,$(ORFS_ROUTE) grt)
 
 route: grt
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
-	$(ORFS_ROUTE) route
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+	$(call flow_stage,$(ORFS_ROUTE) route)
 
 final: route
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py settle
-	$(ORFS_ROUTE) finish
-	cd $(PROJECT_DIR) && python3 scripts/settle_dates.py record
+	$(call flow_stage,$(ORFS_ROUTE) finish)
 
 # Project checks
 bench:
