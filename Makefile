@@ -109,7 +109,7 @@ grt: cts
 route: grt
 	$(call flow_stage,$(ORFS_ROUTE) route)
 
-final: route
+final: eco
 	$(call flow_stage,$(ORFS_ROUTE) $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.sdc)
 	$(MAKE) --no-print-directory gds
 
@@ -136,15 +136,22 @@ check-views-spoiled:
 	cd $(PROJECT_DIR) && python3 scripts/check_views.py --spoiled $(CHECK_VIEWS_ARGS) $(HANDOFF_DIR)
 
 # Timing and electrical ECO on the routed database
-# The ECO reads the detailed router's database with its fillers (5_3_fillcell.odb), so it can run again
-# from the same start, and writes its result over the flow's copy of it, 5_route.odb, from which the
-# finishing stage makes 6_final.odb and the GDS. A later make route puts the unrepaired copy back.
+# The stage between routing and finishing. It reads the detailed router's database with its fillers
+# (5_3_fillcell.odb), so it can run again from the same start, and writes its result over the flow's
+# copy of it, 5_route.odb, from which the finishing stage makes 6_final.odb and the GDS. It is redone
+# when that database or its scripts change (dates settled by content). Its record, build/bpm/eco/result,
+# lists each round and any round that failed; the sign-off steps fail on a failed round.
+# One round by default: a round on this design takes about an hour (runs/eco_1.rst).
 ECO_INPUT ?= $(RESULTS_DIR)/5_3_fillcell.odb
 ECO_OUTPUT ?= $(RESULTS_DIR)/5_route.odb
 ECO_DIR ?= $(BUILD_DIR)/eco
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 1
 
 eco: route
+	$(call flow_stage,$(MAKE) --no-print-directory $(ECO_DIR)/result)
+
+$(ECO_DIR)/result: $(ECO_INPUT) $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_round.tcl \
+		$(PROJECT_DIR)/flow/strict_sdc.tcl $(PROJECT_DIR)/flow/route_global_setup.tcl $(wildcard $(PROJECT_DIR)/constraints/*)
 	cd $(PROJECT_DIR) && ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_DIR=$(ECO_DIR) \
 		ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(ROUTE_CORES) BPM_SDC=$(PROJECT_DIR)/constraints/func.sdc \
 		SRAM_LIBS="$(SRAM_LIBS)" tclsh flow/eco.tcl

@@ -1,5 +1,10 @@
 # Port environment
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The block's timing models are written with ideal input drive (::bpm_model_drive set to ideal):
+# write_timing_model would count the driving cell of the clock port into every arc, and the chip
+# adds its own drive at the top.
+if {![info exists ::bpm_model_drive] || $::bpm_model_drive ne "ideal"} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Slew limit

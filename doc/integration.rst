@@ -72,7 +72,10 @@ and the project's own checks.
        parasitics and each timing model's comment
 
 The timing models carry no OCV derate, because ``write_timing_model`` sets
-derates aside, so you must apply the chip's derates at the top. Each
+derates aside, so you must apply the chip's derates at the top. They are
+written with ideal input drive, without the ``buf_4`` driving cell of the
+constraints: ``write_timing_model`` would count the clock port's driving
+cell into every arc, and your own drivers then come on top of it. Each
 model's comment names the database and the parasitics it rests on, and
 begins with ``ESTIMATE`` where a port path passes an SRAM (section SRAM
 macros). ``VDD`` and ``VSS`` appear in the models as input pins without
@@ -89,7 +92,7 @@ the whole block. It requires both SRAM layouts in the GDS and a layout for
 every cell that the GDS references, the four clocks and each mode's case
 analysis in the constraints, and every port in each SPEF. It then
 compares every arc of each timing model with a flat timing run of the same
-corner (``scripts/port_timing.tcl``) and fails on a difference over 20 ps
+corner (``scripts/port_timing.tcl``, also with ideal input drive) and fails on a difference over 20 ps
 plus 2%. ``make check-views-spoiled`` spoils a copy of the views (a pin
 dropped, a pin moved to another edge, an output arc scaled by 1.5 and an
 SRAM left out of the GDS) and fails unless the check reports each fault.

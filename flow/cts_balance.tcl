@@ -98,7 +98,10 @@ proc bpm_balance::trim {inst count cell} {
     set location [bpm_cts::pin_location [clock_input $inst]]
     for {set index 0} {$index < $count} {incr index} {
         set input [clock_input $inst]
-        set inst [bpm_cts::buffer_loads [list $input] $location $cell [$inst getName]_trim]
+        # The name's last part only: a buffer inserted in a module gets the module's path put in front,
+        # and a full name would repeat it (u_regfile/u_fir_active_gate/u_regfile/...), which read_spef
+        # then cannot find
+        set inst [bpm_cts::buffer_loads [list $input] $location $cell [lindex [split [$inst getName] /] end]_trim]
         lappend added [$inst getName]
     }
 }

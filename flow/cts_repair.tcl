@@ -17,6 +17,7 @@ report_worst_slack -min -digits 3
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+bpm_cts::rename_clashing_nets
 
 # Report the result
 estimate_parasitics -placement

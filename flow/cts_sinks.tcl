@@ -177,3 +177,43 @@ while {[llength $delay_cells] < 16} {
 }
 utl::info FLW 1122 [format "adc_clk branches: %d cells in front of the west, %d of the east; east mean %.3f ns after the west" \
                         [llength [lsearch -all $delay_cells west]] [llength [lsearch -all $delay_cells east]] [expr {-$gap}]]
+
+# Bring each SRAM clock pin that is early up to its clock's mean
+# Climbing only moves a late pin up the tree, a level at a time, and can leave it early (route 4: the
+# sine table's clock pin 0.223 ns before the adc_clk mean after one level, a 0.685 ns spread; a clkbuf_2
+# in front of it was later by more than that). A clock buffer goes in front of the pin, beside it, of
+# the size that brings the pin nearest to the mean of all the clock's registers, both adc_clk branches
+# included, while that gains.
+set adc_registers [concat $west_registers $east_registers]
+foreach entry $bpm_cts::sram_pins {
+    lassign $entry inst_name pin_name clock
+    set iterm [[$bpm_cts::block findInst $inst_name] findITerm $pin_name]
+    set registers [expr {$clock eq "adc_clk" ? $adc_registers
+                         : [bpm_cts::register_pins [$bpm_cts::block findNet $bpm_cts::root_net($clock)]]}]
+    set mean [bpm_cts::mean_latency $registers]
+    set gap [expr {[bpm_cts::mean_latency [list $iterm]] - $mean}]
+    set trims {}
+    while {$gap < 0.0 && [llength $trims] < 4} {
+        set best_cell ""
+        set best_gap $gap
+        foreach cell {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2} {
+            set added [bpm_cts::buffer_loads [list $iterm] [bpm_cts::pin_location $iterm] sky130_fd_sc_hd__$cell \
+                           ${clock}_sram_trim]
+            estimate_parasitics -placement
+            set new_gap [expr {[bpm_cts::mean_latency [list $iterm]] - $mean}]
+            remove_buffers [$added getName]
+            estimate_parasitics -placement
+            if {abs($new_gap) < abs($best_gap)} {
+                set best_cell $cell
+                set best_gap $new_gap
+            }
+        }
+        if {$best_cell eq ""} break
+        bpm_cts::buffer_loads [list $iterm] [bpm_cts::pin_location $iterm] sky130_fd_sc_hd__$best_cell ${clock}_sram_trim
+        estimate_parasitics -placement
+        set gap [expr {[bpm_cts::mean_latency [list $iterm]] - $mean}]
+        lappend trims $best_cell
+    }
+    utl::info FLW 1123 [format "%s/%s: %s in front, %.3f ns from the mean of the %s registers" \
+                            $inst_name $pin_name [expr {[llength $trims] ? [join $trims ", "] : "nothing"}] $gap $clock]
+}

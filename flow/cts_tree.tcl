@@ -241,13 +241,25 @@ bpm_tree::root axi_clk [lindex $inputs 0]
 utl::info FLW 1131 "axi_clk: $before sinks before the tree, [bpm_tree::count_sinks $net] after"
 
 # link_clk
-# Its registers sit in two groups about 1.1 mm apart (link_tx with the port registers, and the link
-# reset synchronizers and monitor), and every one of them counts as a port register at sign-off.
-# Each group gets leaves of its own under one tap at their centre, reached from the root by a trunk;
-# cts_balance.tcl brings the leaves together.
+# Its registers sit in groups up to 1.3 mm apart (link_tx with the port registers, the link reset
+# synchronizers and the monitor), and every one of them counts as a port register at sign-off.
+# Leaves are split at gaps wider than branch_gap into groups, each under a tap of its own at its
+# centre; the taps hang on a trunk buffer at the middle of their span, reached from the root by
+# repeaters, so that no net carries clock across the whole span. On route 4 one tap at the weighted
+# centre drove all seven leaves over 1.1 mm of wire: 1.17 ns of slew at the far leaves' inputs.
+# cts_balance.tcl brings the leaves and taps together.
 set net [$bpm_tree::block findNet link_clk]
 set before [bpm_tree::count_sinks $net]
 lassign [bpm_tree::build link_clk [lindex [bpm_tree::classify $net] 0] leaf] inputs weights
-lassign [bpm_tree::drive_groups link_clk [list [bpm_tree::points $inputs $weights]] tap $bpm_tree::driver_cell] inputs
+set tap_groups [bpm_tree::split [bpm_tree::points $inputs $weights] $bpm_tree::fanout $bpm_tree::branch_gap]
+lassign [bpm_tree::drive_groups link_clk $tap_groups tap $bpm_tree::driver_cell] inputs weights
+if {[llength $inputs] > 1} {
+    set xs [lmap input $inputs {lindex [bpm_cts::pin_location $input] 0}]
+    set ys [lmap input $inputs {lindex [bpm_cts::pin_location $input] 1}]
+    set middle [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+                    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+    lassign [bpm_tree::drive_groups link_clk [list [bpm_tree::points $inputs $weights]] trunk $bpm_tree::driver_cell \
+                 $middle] inputs
+}
 bpm_tree::root link_clk [lindex $inputs 0]
-utl::info FLW 1131 "link_clk: $before sinks before the tree, [bpm_tree::count_sinks $net] after"
+utl::info FLW 1131 "link_clk: $before sinks before the tree, [bpm_tree::count_sinks $net] after; [llength $tap_groups] taps"

@@ -165,14 +165,19 @@ proc bpm_cts::centre {iterms} {
 # Rename nets that share a name with an instance
 # The scan_en tree (scan_stitch.tcl) gives each buffer and its output net the same name, which Verilog
 # rejects in one scope, so the written netlists could not be read back.
-set renamed 0
-foreach net [$bpm_cts::block getNets] {
-    if {[$bpm_cts::block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
+# Run again at the end of the stage (cts_repair.tcl) for the cells that the stage adds.
+proc bpm_cts::rename_clashing_nets {} {
+    variable block
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+            incr renamed
+        }
     }
+    utl::info FLW 1116 "renamed $renamed nets that share a name with an instance"
 }
-utl::info FLW 1116 "renamed $renamed nets that share a name with an instance"
+bpm_cts::rename_clashing_nets
 
 # Take the adc_clk SRAM clock pins and clock gates off the clock
 foreach inst [$bpm_cts::block getInsts] {

@@ -11,6 +11,7 @@ proc run_round {round input} {
     puts "eco: round $round from [file tail $input]"
     set ::env(ECO_ROUND) $round
     set ::env(ECO_ROUND_INPUT) $input
+    file delete -force $directory/round_$round.summary
     exec openroad -no_init -exit -threads $::env(ECO_THREADS) $::env(PROJECT_DIR)/flow/eco_round.tcl \
         >& $directory/round_$round.log
     set handle [open $directory/round_$round.summary]
@@ -42,15 +43,36 @@ proc negative_slack {summary} {
     return [format %.3f $total]
 }
 
+# Record of the stage for the sign-off steps: each round's figures and any round that failed
+set record [open $directory/result.new w]
+proc record {line} {
+    global record
+    puts $record $line
+    puts "eco: $line"
+}
+
 # Measure the routed database as it comes
-set best [run_round 0 $::env(ECO_INPUT)]
+# A round that stops with an error is recorded as failed and dropped, and the stage hands on the best
+# database so far, so that the finishing stage and the sign-off still run; the sign-off steps then
+# fail on the record.
 set best_database $::env(ECO_INPUT)
+if {[catch {run_round 0 $::env(ECO_INPUT)} best]} {
+    record "failed round 0: [lindex [split $best \n] 0]"
+    set best [dict create setup_endpoints 1 hold_endpoints 0]
+    set ::env(ECO_ROUNDS) 0
+} else {
+    record "round 0: [misses $best] misses, [negative_slack $best] ns negative slack"
+}
 
 # Repair while a round gains
 # A round gains when it leaves fewer misses, or as many with less negative slack, and its routing
 # has no marker. The next round starts from the last one that gained.
 for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $best] > 0} {incr round} {
-    set summary [run_round $round $best_database]
+    if {[catch {run_round $round $best_database} summary]} {
+        record "failed round $round: [lindex [split $summary \n] 0]"
+        break
+    }
+    record "round $round: [misses $summary] misses, [negative_slack $summary] ns negative slack, [dict get $summary router_markers] router markers, [dict get $summary antenna_nets] antenna nets"
     if {[dict get $summary router_markers] > 0} {
         puts "eco: round $round leaves [dict get $summary router_markers] router markers, so it is dropped"
         break
@@ -66,4 +88,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $best] > 0} {incr rou
 
 # Hand the best database to the finishing stage
 file copy -force $best_database $::env(ECO_OUTPUT)
-puts "eco: [file tail $best_database] written as $::env(ECO_OUTPUT)"
+record "written [file tail $best_database] as [file tail $::env(ECO_OUTPUT)]"
+close $record
+file rename -force $directory/result.new $directory/result

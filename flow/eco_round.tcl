@@ -145,18 +145,20 @@ if {$round > 0} {
             continue
         }
         insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
-            -load_pins [get_full_name $pin] -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
+            -load_pins [get_full_name $pin] -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
         incr index
     }
     utl::info FLW 1212 "round $round: $index delay cells at hold endpoints"
 
     # Legalize new and resized cells only
-    # Every other cell is LOCKED for detailed placement and gets its own status back after it.
+    # Every other cell is LOCKED for detailed placement and gets its own status back after it. Tie cells
+    # stay free: the placer keeps the padding of movable cells only, and a new cell beside a locked
+    # conb_1 failed the padding check (ECO trial on route 4), which guards npc.2.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+            && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -258,6 +260,16 @@ if {$round > 0} {
         }
         incr attempt
     }
+
+    # Repair the antennas of the rerouted nets, and those that the route stage left
+    # Rerouted long nets can break the rule again; a round of diodes then needs its own detailed route.
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < 2} {
+        repair_antennas
+        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+        incr antenna_rounds
+    }
+    utl::info FLW 1217 "round $round: $antenna_rounds antenna repair rounds"
     set markers [regexp -all -line {^\s*violation type:} [read_file $drc_report]]
     utl::info FLW 1214 "round $round: $markers router markers after $attempt detailed routing runs"
 

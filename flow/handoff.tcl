@@ -103,6 +103,8 @@ if {$step eq "corner"} {
     read_libraries $corner
     load_parasitics $corner 0
     puts "handoff: $corner parasitics loaded ([elapsed])"
+    # Ideal input drive: write_timing_model would count the clock port's driving cell into every arc
+    set ::bpm_model_drive ideal
     read_mode func
 
     # Find whether a port path passes an SRAM

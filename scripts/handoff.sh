@@ -114,7 +114,8 @@ session shift HANDOFF_STEP=sdc HANDOFF_MODE=shift
     echo "                the port budgets' reference registers were chosen at tt_025C_1v80"
     echo
     echo "The timing models hold the clock insertion delays (clocks propagated) and no OCV derate, since"
-    echo "write_timing_model sets derates aside. Apply the chip's derates at the top. The SRAMs have only a"
+    echo "write_timing_model sets derates aside. Apply the chip's derates at the top. They are written with"
+    echo "ideal input drive (no driving cell), so the chip's own drivers are not counted twice. The SRAMs have only a"
     echo "typical view, used at every corner. Each model's comment says whether any port path passes an"
     echo "SRAM, in which case its figures are estimates. VDD and VSS appear in the models as input pins"
     echo "without arcs."

@@ -38,15 +38,20 @@ puts "port_timing: read $corner ([expr {[clock seconds] - $start}] s)"
 # checker reads the model's output tables at the SDC's load.
 rename set_input_delay ::port_timing_set_input_delay
 rename set_output_delay ::port_timing_set_output_delay
+rename set_driving_cell ::port_timing_set_driving_cell
 set skipped 0
 proc set_input_delay {args} { incr ::skipped }
 proc set_output_delay {args} { incr ::skipped }
+# The models are written with ideal input drive, so the flat run sets the driving cells aside too
+proc set_driving_cell {args} { incr ::skipped }
 read_sdc $views/sdc/bpm_func.sdc
 rename set_input_delay {}
 rename set_output_delay {}
+rename set_driving_cell {}
 rename ::port_timing_set_input_delay set_input_delay
 rename ::port_timing_set_output_delay set_output_delay
-puts "port_timing: $skipped port delays set aside"
+rename ::port_timing_set_driving_cell set_driving_cell
+puts "port_timing: $skipped port delays and driving cells set aside"
 unset_timing_derate
 set_propagated_clock [all_clocks]
 sta::set_use_default_arrival_clock 1

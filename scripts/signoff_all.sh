@@ -24,10 +24,13 @@ step() {
     tail -n 3 "$steps/$name.log"
 }
 
+# The ECO stage's record: every round it ran, and none that failed
+step eco bash -c 'cat build/bpm/eco/result && ! grep -q "^failed" build/bpm/eco/result'
 step signoff signoff run signoff/bpm.toml -j "${ROUTE_CORES:-8}" --out build/signoff/bpm
 step scan-shift bash scripts/scan_shift.sh "$results/6_final.odb"
 step four-state-rtl bash scripts/four_state.sh rtl
 step four-state-netlist bash scripts/four_state.sh "$results/6_final.v"
+step stop-runs-netlist bash scripts/stop_runs.sh "$results/6_final.v"
 step sram-drivers yosys -q -c scripts/check_sram_drivers.tcl
 step clocks openroad -exit -no_init scripts/check_clocks.tcl
 step floorplan openroad -exit -no_init -threads "${NUM_CORES:-4}" scripts/check_floorplan.tcl
