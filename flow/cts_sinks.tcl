@@ -62,6 +62,16 @@ proc bpm_cts::mean_latency {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
+# Latest latency of some clock pins, at the slowest corner loaded
+proc bpm_cts::latest_latency {iterms} {
+    set latest 0.0
+    foreach iterm $iterms {
+        set pin [get_pins [iterm_name $iterm]]
+        set latest [expr {max($latest, min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]))}]
+    }
+    return $latest
+}
+
 # Register clock pins below a net, through buffers, inverters and clock gates
 proc bpm_cts::register_pins {net} {
     set gated {}
@@ -77,9 +87,12 @@ proc bpm_cts::register_pins {net} {
     return $found
 }
 
-# Each clock's mean latency over its ungated registers, the target for SRAMs and gates
+# Each clock's mean latency over its ungated registers, the target for gates, and the latest, the
+# target for SRAMs
 foreach clock [lsort -unique [lmap entry [concat $bpm_cts::sram_pins $bpm_cts::gate_pins] {lindex $entry 2}]] {
-    set target($clock) [bpm_cts::mean_latency [bpm_cts::register_pins [$bpm_cts::block findNet $bpm_cts::root_net($clock)]]]
+    set registers [bpm_cts::register_pins [$bpm_cts::block findNet $bpm_cts::root_net($clock)]]
+    set target($clock) [bpm_cts::mean_latency $registers]
+    set latest($clock) [bpm_cts::latest_latency $registers]
 }
 
 # Move a clock input up the tree, a level at a time, while that brings a latency nearer to a target.
@@ -108,10 +121,12 @@ proc bpm_cts::climb {input measure target} {
     return [list $moves $gap]
 }
 
-# Join each SRAM clock pin where it meets its clock's mean
+# Join each SRAM clock pin within its clock's registers
 # A pin within reach of a leaf driver joins that leaf net. A farther one gets a clkbuf_8 beside the
 # nearest leaf driver, fed by the same net, to drive the long wire. The pin, or its buffer, then climbs
-# the tree while that brings the pin nearer to the mean.
+# the tree while it is later than the clock's latest register and the climb brings it nearer to that.
+# Climbing towards the mean (route 4) took the sine table's clock pin a level up, 0.223 ns before the
+# adc_clk mean and about 0.3 ns before its earliest register, which made the clock's spread 0.685 ns.
 foreach entry $bpm_cts::sram_pins {
     lassign $entry inst_name pin_name clock
     set iterm [[$bpm_cts::block findInst $inst_name] findITerm $pin_name]
@@ -127,8 +142,8 @@ foreach entry $bpm_cts::sram_pins {
         set input [bpm_cts::input_iterm $buffer]
         estimate_parasitics -placement
     }
-    lassign [bpm_cts::climb $input [list bpm_cts::mean_latency [list $iterm]] $target($clock)] moves gap
-    utl::info FLW 1120 [format "%s/%s %.0f um from the nearest leaf driver, %s, up %d levels, %.3f ns from the %s mean" \
+    lassign [bpm_cts::climb $input [list bpm_cts::mean_latency [list $iterm]] $latest($clock)] moves gap
+    utl::info FLW 1120 [format "%s/%s %.0f um from the nearest leaf driver, %s, up %d levels, %.3f ns from the latest %s register" \
                             $inst_name $pin_name $distance [expr {$input eq $iterm ? "direct" : "buffered"}] $moves $gap $clock]
 }
 

@@ -263,9 +263,11 @@ if {$round > 0} {
 
     # Repair the antennas of the rerouted nets, and those that the route stage left
     # Rerouted long nets can break the rule again; a round of diodes then needs its own detailed route.
+    # The repair routes the touched nets globally again: without -allow_congestion it marks the guides
+    # congested at the SRAM pin rows, and detailed routing then stops (DRT-0352, ECO trial on route 4).
     set antenna_rounds 0
     while {[check_antennas] && $antenna_rounds < 2} {
-        repair_antennas
+        repair_antennas -allow_congestion
         detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
         incr antenna_rounds
     }
