@@ -261,12 +261,13 @@ if {$round > 0} {
         incr attempt
     }
 
-    # Repair the antennas of the rerouted nets, and those that the route stage left
+    # Repair the antennas of the rerouted nets, and those that the route stage left, in up to four rounds
+    # (on the ECO trial of route 4 two rounds took 140 nets to 36 and then 20)
     # Rerouted long nets can break the rule again; a round of diodes then needs its own detailed route.
     # The repair routes the touched nets globally again: without -allow_congestion it marks the guides
     # congested at the SRAM pin rows, and detailed routing then stops (DRT-0352, ECO trial on route 4).
     set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < 2} {
+    while {[check_antennas] && $antenna_rounds < 4} {
         repair_antennas -allow_congestion
         detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
         incr antenna_rounds
@@ -276,9 +277,23 @@ if {$round > 0} {
     utl::info FLW 1214 "round $round: $markers router markers after $attempt detailed routing runs"
 
     # Fill and connect supplies
+    # The placement check after the antenna repair is counted, not fatal: on the ECO trial of route 4 the
+    # diodes' legalization left two cells inside a tie cell's padding, which guards npc.2, and the
+    # sign-off's DRC judges that rule on the layout. The count goes into the round's summary.
     filler_placement $fillers
     global_connect
-    check_placement -verbose
+    utl::teeStringBegin
+    set placement_failed [catch {check_placement -verbose}]
+    set placement_report [utl::teeStringEnd]
+    set padding_misses 0
+    if {$placement_failed} {
+        set failures [regexp -all -inline -line {^.*check failed.*$} $placement_report]
+        if {![llength $failures] || [llength [lsearch -all -inline -not $failures *Padding*]]
+            || ![regexp {Padding check failed \((\d+)\)} $placement_report -> padding_misses]} {
+            error "round $round: the placement check failed other than on padding"
+        }
+    }
+    utl::info FLW 1218 "round $round: $padding_misses cells inside a tie cell's padding after the antenna repair"
     set antennas [check_antennas -report_file $directory/round_${round}_antennas.rpt]
 
     # Write the database before extraction, which drops the router's patches
@@ -307,6 +322,7 @@ if {$round > 0} {
     dict set summary nets_routed_again [dict size $touched]
     dict set summary router_markers $markers
     dict set summary antenna_nets $antennas
+    dict set summary padding_misses $padding_misses
 }
 dict set summary seconds [expr {[clock seconds] - $start}]
 set handle [open $directory/round_$round.summary w]
