@@ -196,10 +196,13 @@ not repeat, with the fix and the run that measures it.
      - The link_clk port registers sat 0.552 ns from their mean (limit
        0.5 ns) and ten clock pins had over 150 ps of slew at tt.
      - high
-     - One tap at the centre of the link_clk registers with its own
-       leaves, and every clock pin held to 150 ps at tt by splitting its
-       driver's load (``flow/cts_balance.tcl``).
-     - ``runs/clock_tree_2.rst``; sign-off clocks check
+     - One tap for each group of link_clk registers, the groups cut at
+       gaps over 300 um, on a trunk buffer at the middle of their span
+       (route 4's single tap had 1.17 ns of slew at its far leaves), and
+       every clock pin held to 150 ps at tt by splitting its driver's load
+       (``flow/cts_balance.tcl``).
+     - ``runs/clock_tree_2.rst``, ``runs/clock_tree_3.rst``; sign-off
+       clocks check
    * - C3
      - The worst setup path (-1.184 ns) was the link FIFO full flag into 64
        storage enables on one buf_4 over a 0.38 pF wire, which no repair
@@ -260,9 +263,12 @@ not repeat, with the fix and the run that measures it.
      - medium
      - Hold repair after the tree and on global routes at ss and ff, and a
        scripted ECO stage on the routed database with extracted
-       parasitics at all three corners (``make eco``), which also repairs
-       the test inputs' nets. The ECO stage has not yet run on a layout.
-     - ``runs/route_3.rst``; sign-off timing
+       parasitics at all three corners (``make eco``, between routing
+       and finishing), which also repairs the test inputs' nets and
+       antennas. Its trials on route 4 took 584 slew and 46 capacitance
+       misses and 56 hold endpoints in one round, routed clean, and left
+       20 antenna nets.
+     - ``runs/route_3.rst``, ``runs/eco_1.rst``; sign-off timing
    * - C10
      - CI took about 110 minutes, and global placement 95, because
        ``scan_en`` reached the placer as one net of 11,290 pins.

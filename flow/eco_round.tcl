@@ -125,6 +125,11 @@ if {$round > 0} {
     # scan_en and test_mode are held by case analysis in both modes, so repair_design would skip their
     # nets: on placement 6 the scan_en tree left 285 scan enable pins over the slew limit after global
     # routing. They are freed for this repair only, as in prepare_repair.tcl.
+    # The repair runs on placement estimates of every net. On the SPEF alone, each net that it creates
+    # has no parasitics (EST-0027, wire-load models): on the ECO trial of route 4 it put clkbuf_1
+    # repeaters 1,070 um from their loads, and the round came out with 774 pins over slew at ss and
+    # setup -1.774 ns (eco_1.rst, trial 4).
+    estimate_parasitics -placement
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     set_case_analysis 0 [get_ports scan_en]

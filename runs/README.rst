@@ -228,6 +228,24 @@ beside 2.373 mm2 of SRAM.
      -
      - 0 router markers after 18 iterations; 93 antenna nets after one repair
      - 45.1%
+   * - clock trees 3, trials 1 to 3 on route 4's placement (``make cts``)
+     - ``clock_tree_3.rst``
+     - 4_1 tree, balance and repair
+     - 1.949 (worst)
+     - 0
+     - 0.031
+     -
+     - link_clk 2.288 to 2.498 ns, adc_clk spread 0.685 to 0.476 ns
+     -
+   * - ECO trials 1 to 4 on route 4 (``flow/eco.tcl``, one round)
+     - ``eco_1.rst``
+     - ECO round 1
+     - met
+     - 0
+     - -0.091 tt before the round
+     -
+     - trial 3: 0 router markers, 140 antenna nets to 20
+     -
 
 Placement 5 is a whole ``make place`` with the repair hooks as committed
 (``flow/prepare_repair.tcl`` and ``flow/place_repair.tcl``); its first pass,
