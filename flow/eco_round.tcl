@@ -121,23 +121,26 @@ if {$round > 0} {
     remove_fillers
     global_route -start_incremental
 
-    # Repair slew and capacitance, the test inputs' nets included
+    # Repair hold first, on the extracted parasitics
+    # Hold misses are a few tens of ps at tt and ff (49 endpoints on route 4), which placement estimates
+    # do not show: the fifth ECO trial, which repaired on estimates only, found no hold miss at all. The
+    # hold buffers stand beside their endpoints, so their short new nets do little harm on wire-load
+    # models.
+    repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
+
+    # Repair slew, capacitance and setup on placement estimates of every net, the test inputs' nets included
+    # On the SPEF alone, each net that repair_design creates has no parasitics (EST-0027, wire-load
+    # models): on the ECO trial of route 4 it put clkbuf_1 repeaters 1,070 um from their loads, and the
+    # round came out with 774 pins over slew at ss and setup -1.774 ns (eco_1.rst, trial 4).
     # scan_en and test_mode are held by case analysis in both modes, so repair_design would skip their
     # nets: on placement 6 the scan_en tree left 285 scan enable pins over the slew limit after global
     # routing. They are freed for this repair only, as in prepare_repair.tcl.
-    # The repair runs on placement estimates of every net. On the SPEF alone, each net that it creates
-    # has no parasitics (EST-0027, wire-load models): on the ECO trial of route 4 it put clkbuf_1
-    # repeaters 1,070 um from their loads, and the round came out with 774 pins over slew at ss and
-    # setup -1.774 ns (eco_1.rst, trial 4).
     estimate_parasitics -placement
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-
-    # Repair setup and hold
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 0.03 -repair_tns 100 -verbose
 
     # Delay the hold endpoints that repair_timing leaves (RSZ-0064)
     # A delay cell goes in front of the register pin alone, and only where the setup slack at that pin
