@@ -219,8 +219,13 @@ not repeat, with the fix and the run that measures it.
        antenna rules.
      - medium
      - met1 and met2 held back by 0.4 and 0.3, clock nets on met3 and
-       met4, one round of antenna repair after detailed routing.
-     - ``runs/route_2.rst``, ``runs/route_3.rst``
+       met4, one round of antenna repair after detailed routing, and up to
+       four more in the ECO stage. Route 5 (release run): 60,057
+       violations to none in 13 iterations, 97 antenna nets after the
+       route stage; the ECO round took them to 2 but was dropped by its
+       rule, which counts no antenna net.
+     - ``runs/route_2.rst``, ``runs/route_3.rst``,
+       ``runs/release_1.rst``
    * - C5
      - 779 slew and 68 capacitance misses at ss, worst at the SRAM data
        inputs, because their reset-free driver flops sat far from the
@@ -249,8 +254,10 @@ not repeat, with the fix and the run that measures it.
      - medium
      - The duplicate registers are removed from the RTL. ``s_axi_rresp[1]``
        differed because the RTL kept a register for it that always
-       equalled bit 0, with a random start value of its own.
-     - sign-off rtl check
+       equalled bit 0, with a random start value of its own. The release
+       run's rtl check passes on every item but the stale pending row,
+       with 154 of 34,565 compare points on random cycles only.
+     - sign-off rtl check, release run (``runs/release_1.rst``)
    * - C8
      - On the routed netlist ``scan_out`` was unknown after reset in five
        of eight chains, whose last flops have no reset.

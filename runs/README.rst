@@ -237,14 +237,32 @@ beside 2.373 mm2 of SRAM.
      -
      - link_clk 2.288 to 2.498 ns, adc_clk spread 0.685 to 0.476 ns
      -
-   * - ECO trials 1 to 4 on route 4 (``flow/eco.tcl``, one round)
+   * - ECO trials 1 to 6 on route 4 (``flow/eco.tcl``, one round)
      - ``eco_1.rst``
      - ECO round 1
+     - met (trial 6)
+     - 0
+     - -0.091 tt before; met after (trial 6)
+     -
+     - trial 6: 0 router markers, 93 antenna nets to 2, 302 slew pins at ss
+     -
+   * - route 5, release run (``make signoff``, clean clone of ``6325773``)
+     - ``release_1.rst``
+     - sign-off run 4, ``SIGNOFF FAIL`` (rtl on a stale row; 5 open)
+     - 1.208 (worst)
+     - 0
+     - -0.127 tt (8 endpoints)
+     - 58 tracks in gcells with capacity, 355 without
+     - 0 markers after 13 + 7 iterations; 97 antenna nets; DRC and LVS pass
+     -
+   * - closure run, route 5 with the ECO of ``c88fa29``
+     - ``release_1.rst``
+     - ECO round 1, dropped by the rule; stopped before sign-off
      - met
      - 0
-     - -0.091 tt before the round
+     - met
      -
-     - trial 3: 0 router markers, 140 antenna nets to 20
+     - 0 markers; 2 antenna nets; 380 slew pins at ss
      -
 
 Placement 5 is a whole ``make place`` with the repair hooks as committed
@@ -255,6 +273,6 @@ gave 2.011 / 2.166 / 9.212 / 3.927 ns at 44.3%.
 ``floorplan.rst`` derives the core, the macro placement and the power grid,
 ``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow
 failing once on a spoiled input. ``place.png`` is the placement of the last
-run and ``layout.png`` the routed layout of route 4, both drawn by
+run and ``layout.png`` the routed layout of route 5 (the release run), both drawn by
 ``scripts/placement_image.tcl`` (``make placement-image``,
 ``make layout-image``).

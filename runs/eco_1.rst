@@ -95,8 +95,22 @@ Round 1
        (158 endpoints, TNS -159.4 ns), 774, 381 and 263 pins over slew at
        ss, tt and ff, 38 over capacitance at ss; no hold miss.
    * - 5
-     - commit after ``1cb1bc1``
-     - see below
+     - commit ``838bba9``
+     - on placement estimates ``repair_design`` found 295 slew and 28
+       capacitance misses (87 buffers in 104 nets, 225 cells resized) and
+       left 82 pins over at ss on estimates, but ``repair_timing`` found
+       no hold miss at all, against 49 endpoints on the extracted layout.
+       Stopped by hand in routing; hold is now repaired first, on the
+       round's SPEF.
+   * - 6
+     - commit ``c88fa29``
+     - hold repair on the SPEF: 56 endpoints, 55 hold buffers, worst hold
+       +0.035 ns; on estimates 295 slew and 28 capacitance misses taken
+       (87 buffers, 225 cells resized), no setup miss. 142 cells added,
+       857 nets touched, 2,945 routed again with their neighbours; no
+       router marker. Four antenna rounds took 101 nets to 23, 15, then
+       2 (498, 189, 126 diodes and the last round's); 2 cells inside a tie
+       cell's padding. The round took 3,569 s and was kept.
 
 Trial 4's worst pins are the outputs of the repair's new repeaters and
 their loads. ``wire29802``, a ``clkbuf_1`` at x 1,115 um, drives a scan
@@ -113,3 +127,37 @@ The padding check after the antenna repair is now counted into the round's
 summary (``padding_misses``) and fails the round only on any other kind of
 placement miss; the sign-off's DRC judges npc.2 on the layout itself. The
 antenna repair runs up to four rounds.
+
+Trial 6, extracted
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 0 (route 4 as routed)
+     - round 1 (trial 6)
+   * - setup / hold endpoints missing, all corners
+     - 0 / 49
+     - 0 / 0
+   * - pins over slew at ss / tt / ff
+     - 423 / 16 / 0
+     - 302 / 16 / 0
+   * - pins over capacitance at ss / tt / ff
+     - 8 / 7 / 3
+     - 0 / 0 / 0
+   * - antenna nets
+     - 93 (sign-off run 3)
+     - 2
+   * - router markers
+     - 0
+     - 0
+
+The slew misses left at ss are pins that the placement estimates show
+under the 20% margin and the extraction shows over the limit: the worst
+are nets in the position unit's multipliers (1.29 ns, ``u_poly_x``,
+``u_gain_multiply``), the link_clk leaves of route 4's single tap (a clock
+net, fixed in the tree since, ``clock_tree_3.rst``), the SRAM data inputs
+of the history and delay-line macros, and the amplitude registers. A
+second round would see the same estimates, so it is not run; a larger
+slew margin for the ECO's repair is the next step, not tried.

@@ -157,3 +157,20 @@ slews (1.92 ns) are on nets that the antenna repair loaded with diodes
 after the last repair of slew. This trial ran after sign-off run 1 and was
 not signed off; it is the starting point of the next pass, with a slew
 repair after the antenna repair.
+
+Sign-off run 3
+--------------
+
+``make signoff`` on route 4 (``route_4.rst``) was stopped in its DRC step
+when its session ended, so it gave no verdict. Its timing reports, read
+afterwards, gave hold -0.092 ns at tt on ``u_cordic/tag_q``, 423 pins over
+the slew limit at ss and 80 unannotated nets, the ``clock_twin_N`` nets
+whose names a cell shared; its gate-level run stopped at flattening on the
+same names.
+
+Sign-off run 4
+--------------
+
+The release run (``release_1.rst``): ``SIGNOFF FAIL``, 23 checks passed,
+rtl failed only on its stale pending row, and antenna, slack, clocks,
+electrical and record open.
