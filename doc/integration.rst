@@ -303,12 +303,11 @@ port, with ``scan_en`` and ``test_mode`` high.
 
 The block's trees are built to at most 0.6 ns of skew and 3.5 ns of
 insertion delay per clock at ss_100C_1v60 (the physical plan, section
-Clocks). The figures that exist today come from the clock tree stage, on
-placement parasitics at ss, after the balance and before the hold repair
-(the run record Clock trees of the project's own, run 2, with the pin
-counts and means from that run's log). The latest arrival is the insertion delay, and the skew is the
-latest less the earliest. After the hold repair of the same run,
-``link_clk`` read 2.402 to 2.611 ns and the other clocks were unchanged.
+Clocks). The figures below are the routed layout of the release run
+(route 5), from ``scripts/check_clocks.tcl`` in ``make signoff``: the
+flow's extraction at each corner, functional mode, every register and SRAM
+clock pin. The latest arrival is the insertion delay, and the skew is the
+latest less the earliest. Scan shift gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -317,90 +316,75 @@ latest less the earliest. After the hold repair of the same run,
      - clock pins
      - earliest (ns)
      - latest (ns)
-     - mean (ns)
      - skew (ns)
    * - ``core_clk``, ss_100C_1v60
      - 6,951
-     - 3.371
-     - 3.878
-     - 3.569
-     - 0.507
+     - 3.480
+     - 4.232
+     - 0.752
    * - ``core_clk``, tt_025C_1v80
-     -
-     - not measured yet
-     -
-     -
-     -
+     - 6,951
+     - 1.960
+     - 2.470
+     - 0.510
    * - ``core_clk``, ff_n40C_1v95
-     -
-     - not measured yet
-     -
-     -
-     -
+     - 6,951
+     - 1.315
+     - 1.701
+     - 0.385
    * - ``axi_clk``, ss_100C_1v60
      - 107
-     - 3.541
-     - 3.629
-     - 3.572
-     - 0.088
+     - 3.272
+     - 3.362
+     - 0.090
    * - ``axi_clk``, tt_025C_1v80
-     -
-     - not measured yet
-     -
-     -
-     -
+     - 107
+     - 1.860
+     - 1.923
+     - 0.063
    * - ``axi_clk``, ff_n40C_1v95
-     -
-     - not measured yet
-     -
-     -
-     -
+     - 107
+     - 1.272
+     - 1.322
+     - 0.050
    * - ``adc_clk``, ss_100C_1v60
-     - 4,386
-     - 3.072
-     - 3.599
-     - 3.270
-     - 0.527
+     - 4,162
+     - 2.793
+     - 3.245
+     - 0.452
    * - ``adc_clk``, tt_025C_1v80
-     -
-     - not measured yet
-     -
-     -
-     -
+     - 4,162
+     - 1.626
+     - 1.884
+     - 0.258
    * - ``adc_clk``, ff_n40C_1v95
-     -
-     - not measured yet
-     -
-     -
-     -
+     - 4,162
+     - 1.131
+     - 1.306
+     - 0.175
    * - ``link_clk``, ss_100C_1v60
      - 88
-     - 2.395
-     - 2.605
-     - 2.475
-     - 0.210
+     - 2.758
+     - 3.009
+     - 0.251
    * - ``link_clk``, tt_025C_1v80
-     -
-     - not measured yet
-     -
-     -
-     -
+     - 88
+     - 1.544
+     - 1.739
+     - 0.195
    * - ``link_clk``, ff_n40C_1v95
-     -
-     - not measured yet
-     -
-     -
-     -
+     - 88
+     - 1.032
+     - 1.204
+     - 0.173
 
-Skew is within 0.6 ns on every clock, but the insertion delay exceeds
-3.5 ns on ``core_clk``, ``adc_clk`` and ``axi_clk``, whose tree is delayed
-to the ``core_clk`` mean on purpose. The routed figures at each
-corner, in both modes, come from ``scripts/check_clocks.tcl`` in the
-sign-off run (``make signoff``, or ``make check-clocks`` alone). It reads
-the flow's nominal extraction of the routed layout at every corner and
-measures every register and SRAM clock pin. They will be added to this table from that
-run. The timing models carry each clock's insertion delay, so your timing
-of the interfaces includes it.
+``core_clk`` misses both targets at ss: 4.232 ns of insertion and 0.752 ns
+of skew, against 3.864 and 0.491 ns on placement parasitics in the tree
+stage; its earliest pin is an SRAM clock pin (``u_history_c``). Timed
+together with ``axi_clk``, whose tree is brought to the ``core_clk`` mean,
+the skew is 0.960 ns at ss and 0.610 ns at tt. The other clocks meet both
+targets at every corner. The timing models carry each clock's insertion
+delay, so your timing of the interfaces includes it.
 
 Resets
 ------
@@ -655,14 +639,16 @@ the same edge, and Icarus Verilog 13 cannot build the testbench.
        (netlist synthesized from commit ``1843307``).
    * - final netlist, the same runs
      - ``scripts/stop_runs.sh build/bpm/results/sky130hd/bpm/base/6_final.v``
-     - not run yet
+     - all four runs pass, and every figure of every stop equals the RTL's
+       (the two reports compared line by line with those of
+       ``scripts/stop_runs.sh rtl``). The build took 418 s and each run 3
+       to 8 s (route 5, the release run, commit ``6325773``).
    * - final netlist, ``gatesim`` items ``final/test=stops``,
        ``final/test=stops,seed=2``, ``final/test=resets`` and
        ``final/test=link``
      - ``make signoff``
-     - not run yet on the current RTL. Sign-off run 2 passed all 20 items
-       on route 1, whose RTL came before the duplicate registers were
-       removed.
+     - pass: gatesim passed 20 of 20 items on both netlists in the release
+       run
 
 Scan test
 ---------
@@ -777,56 +763,43 @@ density, so your chip-level DRC and LVS must cover the macro layouts.
 Open items
 ----------
 
-The block is not signed off. The last ``make signoff``, run 2 on route 1,
-ended ``SIGNOFF OPEN`` with 24 checks passed. Every open item stands in
-``signoff/pending`` with its figure, and those figures come from route 1.
-The current placement (placement 6) and its clock trees have not yet been
-routed or signed off.
+The block is not signed off. Release 1.0, ``make signoff`` on a clean
+checkout of commit ``6325773`` (the run record Release 1.0 run), ended
+``SIGNOFF FAIL``: 23 checks passed, DRC and LVS among them, and the rtl
+check failed only on a pending row that its passing proof had made stale
+(removed since). Every open item stands in ``signoff/pending`` with its
+figure; all figures are from route 5, the release run's layout.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure on route 1
-   * - setup, hold and removal
-     - setup -1.184 ns at ss_100C_1v60 (444 endpoints, TNS -237.1 ns), hold
-       -0.070 ns at ff_n40C_1v95 (25 endpoints), removal -0.896 ns in shift
-       at ss (``rst_n`` to 28 AXI registers)
+     - figure on route 5
+   * - hold
+     - -0.082 ns at ss_100C_1v60 (6 endpoints), -0.127 ns at tt_025C_1v80
+       (8), -0.102 ns at ff_n40C_1v95 (12), all inside ``u_cordic``
+       (``tag_q``); setup, recovery and removal pass in both modes
    * - slew and capacitance
-     - 779 pins over the 0.75 ns slew limit at ss (worst 3.44 ns), 68 over
-       their capacitance limit
+     - 346 pins over the 0.75 ns slew limit at ss (worst 1.282 ns, in the
+       position unit's multipliers), none at tt or ff; 10, 7 and 2 SRAM
+       ``dout1`` pins over their 27.56 fF limit at ss, tt and ff
    * - antennas
-     - 677 nets (worst ratio 590 against 400)
+     - 97 nets
    * - clocks, sign-off command
-     - ``link_clk`` port registers 0.552 ns from their mean (limit 0.5 ns),
-       10 clock pins over 150 ps of slew at tt (worst 715 ps)
+     - 20 of 11,290 clock pins over 150 ps of slew at tt (worst 155.25 ps)
    * - clock targets, ``scripts/check_clocks.tcl``
-     - at ss ``core_clk`` skew 1.269 ns and insertion 4.660 ns, ``axi_clk``
-       insertion 3.747 ns, and ``core_clk`` skew 0.757 ns at tt.
-       ``adc_clk`` and ``link_clk`` meet both targets
-   * - equivalence with the RTL
-     - 88 RTL registers that synthesis merged have no partner, and
-       ``s_axi_rresp[1]``, 204 registers and 52 SRAM data inputs that
-       depend on them differ in the random-start runs. The equivalence of
-       the final and synthesized netlists and the gate-level simulation
-       (20 of 20) pass
-   * - four-state run on the routed netlist
-     - every functional output is known after reset, but ``scan_out`` is
-       unknown in five of the eight chains, whose last flops have no reset
+     - insertion delay over 3.5 ns on ``core_clk`` and ``adc_clk`` (section
+       Clocks)
+   * - four-state run on the final netlist
+     - 10 unknowns in 5,185 checks: a control output at four instants
+       while the sine table loads, and the low bits of six link words; the
+       cause is not found yet. The RTL run passes, and the sign-off's
+       gate-level runs pass
    * - run record
      - ``runs/signoff.csv`` is written only by a run that passes
 
-Placement 6 ends every chain on a flop with a reset, for the four-state
-item, and its new clock trees meet the skew target on placement
-parasitics. Neither has been checked on a routed layout. These items are
-open beyond the pending list:
-
-* No hand-off view has been built from a routed database (section
-  Hand-off views).
-* The routed clock figures at every corner are not measured for the
-  current trees, and on placement parasitics the insertion delay of
-  ``core_clk``, ``axi_clk`` and ``adc_clk`` exceeds 3.5 ns (section
-  Clocks).
-* The stop runs have not been run on the final netlist (section Stop and
-  restart, subsection On the netlists).
-* The scan shift simulation has not been run on the current placement.
+The ECO stage's later repair (commit ``c88fa29``), run on the same layout,
+cleared every hold miss and all but 2 antenna nets with no routing marker,
+but left 380 pins over slew at ss, and the stage's rule dropped it; that
+layout is not delivered. Every hold miss is inside the block, so none
+reaches your side of an interface.
