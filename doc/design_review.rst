@@ -189,9 +189,12 @@ not repeat, with the fix and the run that measures it.
        (``flow/cts_tree.tcl``): four clkbuf_16 stages below the root, each
        driver at the centre of a bounded load, gates driving their own
        buffer, SRAM pins on short branches. Skew is met on placement
-       parasitics; insertion is still about 0.4 ns over on core_clk.
-     - ``runs/clock_tree_2.rst``; ``scripts/check_clocks.tcl`` in the
-       sign-off run
+       parasitics; insertion is still about 0.4 ns over on core_clk. On
+       route 5's routed layout (release run) core_clk has 4.232 ns of
+       insertion and 0.752 ns of skew at ss, and misses both; axi_clk,
+       adc_clk and link_clk meet both at every corner. Open.
+     - ``runs/clock_tree_2.rst``, ``runs/release_1.rst``;
+       ``scripts/check_clocks.tcl`` in the sign-off run
    * - C2
      - The link_clk port registers sat 0.552 ns from their mean (limit
        0.5 ns) and ten clock pins had over 150 ps of slew at tt.
@@ -263,8 +266,12 @@ not repeat, with the fix and the run that measures it.
        of eight chains, whose last flops have no reset.
      - medium
      - Every chain ends on a flop with a reset that is not a synchronizer
-       stage (``flow/scan_stitch.tcl``).
+       stage (``flow/scan_stitch.tcl``). On route 5's final netlist the
+       run still fails, now with 10 unknowns: a control output while the
+       sine table loads and the low bits of six link words; cause not
+       found. Open.
      - ``scripts/four_state.sh`` on the routed netlist
+       (``runs/release_1.rst``)
    * - C9
      - Hold missed by 0.070 ns at ff and 0.106 ns at tt after the tree.
      - medium

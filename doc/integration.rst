@@ -97,11 +97,13 @@ plus 2%. ``make check-views-spoiled`` spoils a copy of the views (a pin
 dropped, a pin moved to another edge, an output arc scaled by 1.5 and an
 SRAM left out of the GDS) and fails unless the check reports each fault.
 
-No view has been built from a routed database yet. The scripts were tried
-on the placed database of placement 6 with placement estimates, where the
-1,168 arcs of each corner agreed with the flat run (largest difference
-26 ps, 0.5%) and every spoiled view failed. Those trial views are not for
-use.
+The views of release 1.0 were built from route 5, the release run's
+routed layout (commit ``6325773``), with the sign-off run's parasitics, in
+353 s; ``scripts/check_views.py`` passed on them, with 1,168 arcs a corner
+within tolerance (largest difference 59.4 ps at ss_100C_1v60, on the
+output arc of ``raw_out[12]``). No port path passes an SRAM, so no model
+is marked as an estimate. The views are rebuilt by ``make handoff`` and
+are not kept in the repository.
 
 Pins
 ----

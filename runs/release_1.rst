@@ -160,8 +160,18 @@ whatever the one before left, with a log each in
        targets at every corner
    * - floorplan
      - pass, 14 s
-   * - handoff, check-views
-     - HANDOFF_RESULT
+   * - handoff
+     - pass, 353 s: GDS, abstract, both netlists, a timing model and SPEF
+       for each corner, each corner in a session of its own, with the
+       sign-off run's parasitics; no port path passes an SRAM
+   * - check-views
+     - pass, 224 s: 1,168 arcs a corner compared with the flat run within
+       20 ps + 2%; largest differences 59.4, 36.2 and 26.3 ps at ss, tt
+       and ff, each on the output arc of ``raw_out[12]``
+
+``scripts/signoff_all.sh`` ended with 3 of 12 steps failed (signoff,
+four-state-netlist, clocks), and ``make signoff`` exited with status 2
+after 16,900 s, at 11:26:36 UTC.
 
 Closure run: the release's layout with the later ECO scripts
 -------------------------------------------------------------

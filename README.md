@@ -12,57 +12,71 @@ of which stop and restart while the core runs.
 
 ![routed layout](runs/layout.png)
 
-**Status: not signed off.** `make signoff` builds `bpm` to GDS and runs the
-sign-off command in both modes at three corners, then the project's own
-checks (`scripts/signoff_all.sh`). The last `make signoff` ran on route 1
-and ended `SIGNOFF OPEN`: 24 checks passed and rtl, antenna, slack, clocks,
-electrical and record are open; `signoff/pending` lists every open item
-with its figure. The table below gives that run's figures, from the RTL of
-commit `7ca38f4` (runs/README.rst has each run, runs/signoff.rst the
-sign-off).
-
-Since then the RTL lost its duplicate registers (commit `7b668c8`), the
-shift constraints give `rst_n` its tester window, and the flow got the
-project's own clock trees, the `scan_en` tree at stitching, the SRAM input
-flops at their pins, repair on global routes and antenna repair after
-detailed routing. None of this has been through a sign-off run yet:
-
-- Clock trees, placement parasitics at ss (runs/clock_tree_2.rst, run 2):
-  skew within 0.6 ns on core_clk (3.371 to 3.878 ns), axi_clk and link_clk;
-  insertion still over 3.5 ns on core_clk, axi_clk and adc_clk.
-- Global placement 47 minutes instead of 95, CI 30 minutes instead of
-  about 110 (runs/place_6.rst).
-- Route 3 stalled in detailed routing at 625 violations after 26
-  iterations, nearly all in the channel above the upper delay line, where
-  placement 6 had set the input flops of two macros (runs/route_3.rst).
-  Route 4 keeps those flops out of narrow channels: its global route left
-  461 tracks over against 2,050, and detailed routing converged to no
-  violation in 18 iterations (runs/route_4.rst). Its finished layout is the
-  picture above. The flow's own final report gives setup +1.120 ns, hold
-  -0.139 ns on 53 endpoints, 260 pins over the slew limit, 13 over
-  capacitance and 93 nets over the antenna ratio; the sign-off run on it
-  had not ended when these figures were written.
+**Status: not signed off.** `make signoff` builds `bpm` to GDS, runs the
+ECO stage, the sign-off command in both modes at three corners, and then
+the project's own checks (`scripts/signoff_all.sh`). Release 1.0 is that
+command once, end to end, on a clean clone of commit `6325773` with an
+empty `build/` (runs/release_1.rst). Its layout is route 5, shown above.
+The sign-off command ended `SIGNOFF FAIL`: 23 checks passed, rtl failed
+only because `signoff/pending` still listed it after its proof passed (the
+row is removed since), and antenna, slack, clocks, electrical and record
+are open. `signoff/pending` lists every open item with its figure. The
+table gives the release run's figures (runs/README.rst has each run).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| turn interval (throughput run) | at most 66 core cycles | 66 | sign-off run 2 |
-| turn-closing sample to link word | at most 170 core cycles | 140 | sign-off run 2 |
-| bench runs, RTL and final netlist | all pass | 16 of 16 items; gatesim 20 of 20 | sign-off run 2 |
-| mutants caught | 85% of 30, 70% of 20 | 100%, 90% | sign-off run 2 |
-| RTL lines, branches covered | 90%, 90% | 99.57%, 99.02% | sign-off run 2 |
-| die, core (45% rule) | 3,513.24 x 2,204.16 um | as planned; 45.1% utilization | sign-off run 2 |
-| setup, ss_100C_1v60, extracted | 0 | -1.184 ns, 444 endpoints | sign-off run 2 |
-| hold, every corner, func | 0 | -0.070 ns ff, -0.106 ns tt | sign-off run 2 |
-| removal, shift | 0 | -0.896 ns (`rst_n` to 28 AXI registers); +13.921 ns with the `rst_n` window on route 1's layout | sign-off run 2; OpenSTA on route 1 with its extracted parasitics, commit `1843307` |
-| slew 0.75 ns, capacitance | no pin over | 779 and 68 pins over at ss | sign-off run 2 |
-| clock skew / insertion, ss | 0.6 ns / 3.5 ns | core_clk 1.269 / 4.660, axi_clk insertion 3.747, adc_clk 0.524 / 3.187, link_clk 0.536 / 3.337 | `scripts/check_clocks.tcl`, route 1 |
-| static IR drop | 3% per rail | 0.068% (fed at the 80 met5 pin shapes) | sign-off run 2 |
-| power at tt | | 168.2 mW (SRAMs 79.3 mW) | sign-off run 2 |
-| routing markers, opens, shorts | 0 | 0 | sign-off run 2 |
-| antenna nets | 0 | 677 | sign-off run 2 |
-| DRC, LVS | clean | clean (SRAMs black boxes, density not checked) | sign-off run 2 |
-| scan shift, every chain, final layout | passes | passes (8 chains, R3 walk) | `scripts/scan_shift.sh`, route 1 |
-| no unknown control output after reset | RTL and routed netlist | RTL passes; netlist fails on `scan_out` only | `scripts/four_state.sh`, route 1 |
+| turn interval (throughput run) | at most 66 core cycles | 66 | release run |
+| turn-closing sample to link word | at most 170 core cycles | 140 | release run |
+| bench runs, RTL and final netlist | all pass | 16 of 16 items; gatesim 20 of 20 | release run |
+| mutants caught | 85% of 30, 70% of 20 | pass (2 of 2 items; survivors 90 and 108 listed) | release run |
+| RTL lines, branches covered | 90%, 90% | pass (3 of 3 items) | release run |
+| cells, planned size | at most 230,000 | 113,722 | release run |
+| die (goal) | at most 7,743,744 um2 | 7,743,744 um2 (3,513.24 x 2,204.16 um) | release run |
+| equivalence with the RTL (rtl) | proved | 7 of 8 items; the eighth is the stale pending row; 154 of 34,565 compare points rest on 20,000 random cycles | release run |
+| setup, every corner, both modes | 0 | met; +1.208 ns at ss | release run |
+| hold, every corner | 0 | -0.082 ns ss (6 endpoints), -0.127 ns tt (8), -0.102 ns ff (12), all `u_cordic/tag_q` | release run |
+| recovery, removal, both modes | 0 | met | release run |
+| slew 0.75 ns, capacitance | no pin over | 346 pins over slew at ss (none at tt, ff); 10, 7 and 2 SRAM `dout1` pins over 27.56 fF | release run |
+| clock slew at tt | 150 ps | 20 of 11,290 clock pins over, worst 155.25 ps | release run |
+| clock skew / insertion, ss | 0.6 ns / 3.5 ns | core_clk 0.752 / 4.232 (with axi_clk 0.960 skew); axi_clk 0.090 / 3.362, adc_clk 0.452 / 3.245, link_clk 0.251 / 3.009; every clock meets both at tt and ff, but core_clk with axi_clk has 0.610 of skew at tt | `scripts/check_clocks.tcl`, release run |
+| static IR drop | 3% per rail | pass (fed at the 80 met5 pin shapes) | release run |
+| power at the workload | | 162.22 mW | release run |
+| routing markers, opens, shorts | 0 | pass | release run |
+| antenna nets | 0 | 97 | release run |
+| DRC, LVS | clean | pass (SRAMs black boxes, density not checked) | release run |
+| scan shift, every chain, final layout | passes | passes | `scripts/scan_shift.sh`, release run |
+| no unknown control output after reset | RTL and routed netlist | RTL passes; final netlist fails: 10 unknowns in 5,185 checks (a control output while the sine table loads, low bits of six link words), cause not found | `scripts/four_state.sh`, release run |
+| stop runs on the final netlist | all pass | 4 runs and 2 reports, 0 failed | `scripts/stop_runs.sh`, release run |
+| hand-off views read back | pass | pass: 1,168 arcs a corner within 20 ps + 2% of the flat run (largest 59.4 ps at ss, on the output arc of `raw_out[12]`) | `scripts/check_views.py`, release run |
+
+The release run's ECO stage ran the ECO scripts of commit `6325773`, whose
+repair placed repeaters on wire-load models; its round came out worse and
+was dropped, as the stage's rule says, so route 5 went to sign-off as
+routed. The ECO trials of runs/eco_1.rst led to the repair of commit
+`c88fa29` (hold on the extracted parasitics, slew and setup on placement
+estimates). On route 5 that round cleared every hold miss and took the
+antenna nets from 97 to 2, with no routing marker, but left 380 pins over
+slew at ss against 346, so the same rule dropped it too (runs/release_1.rst,
+closure run). The rule and the slew that the repair leaves are open.
+
+## Release 1.0
+
+- Commit `6325773`, `make signoff` on a clean clone with an empty `build/`
+  and `HOME`, 06:44 to 11:26 UTC, 16,900 s (runs/release_1.rst has each stage's
+  time).
+- Verdict: `SIGNOFF FAIL` (23 passed; rtl failed on its stale pending row;
+  antenna, slack, clocks, electrical and record open). Not signed off, so
+  `signoff run --release` was not run and runs/signoff.csv is not written.
+- Open, each with its figure and cause in `signoff/pending`: hold on
+  `u_cordic/tag_q` (-0.127 ns at tt), 346 pins over slew at ss and 19 SRAM
+  output pins over capacitance, 97 antenna nets, 20 clock pins at tt over
+  150 ps by up to 5.25 ps, core_clk's insertion delay (4.232 ns) and skew
+  (0.752 ns) at ss, and the four-state run on the final netlist.
+- Hand-off views (`make handoff`, run by `make signoff`): built from route
+  5 in 353 s with the sign-off run's parasitics, and read back by
+  `scripts/check_views.py`, which passed. `scripts/signoff_all.sh` ended
+  with 3 of 12 steps failed: the sign-off command, the four-state run on
+  the final netlist and the clock targets.
 
 The design is flat, so flat timing is the sign-off timing: `signoff`
 times the whole layout at once, and no block has timing views of its own. The SRAMs have
@@ -131,15 +145,16 @@ ci-check-floorplan`). CI's global placement is not timing-driven
 (`GPL_TIMING_DRIVEN=0`), which takes it from 47 minutes to 6; its placement
 differs from the one that `make place` builds and signs off, and serves only
 the floorplan, scan and early checks. Each step prints its time. On clean
-clones with an empty HOME the whole run took 30 and 37 minutes, each time
-beside an 8- or 12-thread routing or sign-off run (place 24 minutes of the
-first). CI leaves out the clock tree, routing
+clones with an empty HOME the whole run took 30, 37 and 33 minutes, each
+time beside an 8- or 12-thread routing, ECO or sign-off run (place 24
+minutes of the first; the third on commit `1cb1bc1`, 7 of 7 steps passed). CI leaves out the clock tree, routing
 and the whole sign-off, which `make signoff` runs.
 
 | make target | what it does |
 |---|---|
-| `place`, `cts`, `grt`, `route`, `final` | the flow to each stage (4 threads to placement and the tree, `ROUTE_CORES` = 12 after) |
-| `signoff` | `final`, then `scripts/signoff_all.sh`: the sign-off command and every own check |
+| `place`, `cts`, `grt`, `route`, `final` | the flow to each stage (4 threads to placement and the tree, `ROUTE_CORES` = 12 after); `final` runs after `eco` |
+| `eco` | the ECO stage on the routed database (`flow/eco.tcl`, one round by default), record in `build/bpm/eco/result` |
+| `signoff` | `final`, then `scripts/signoff_all.sh`: the ECO record, the sign-off command and every own check |
 | `bench`, `four-state`, `check-sram-drivers`, `scan-shift`, `check-clocks`, `check-floorplan` | single checks |
 | `handoff`, `check-views-spoiled` | hand-off views in `build/bpm/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC), read back by `scripts/check_views.py`; the second requires the check to fail on a spoiled copy |
 | `placement-image`, `layout-image` | `runs/place.png`, `runs/layout.png` |
