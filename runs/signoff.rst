@@ -161,8 +161,8 @@ repair after the antenna repair.
 Sign-off run 3
 --------------
 
-``make signoff`` on route 4 (``route_4.rst``) was stopped in its DRC step
-when its session ended, so it gave no verdict. Its timing reports, read
+``make signoff`` on route 4 (``route_4.rst``) was stopped in its DRC step,
+so it gave no verdict. Its timing reports, read
 afterwards, gave hold -0.092 ns at tt on ``u_cordic/tag_q``, 423 pins over
 the slew limit at ss and 80 unannotated nets, the ``clock_twin_N`` nets
 whose names a cell shared; its gate-level run stopped at flattening on the
