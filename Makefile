@@ -141,16 +141,18 @@ check-views-spoiled:
 # copy of it, 5_route.odb, from which the finishing stage makes 6_final.odb and the GDS. It is redone
 # when that database or its scripts change (dates settled by content). Its record, build/bpm/eco/result,
 # lists each round and any round that failed; the sign-off steps fail on a failed round.
-# One round by default: a round on this design takes about an hour (runs/eco_1.rst).
+# Two rounds by default, about an hour each (runs/eco_1.rst): the first round's clock repeaters and
+# upsized drivers are placed on estimates, and only the second sees them extracted.
 ECO_INPUT ?= $(RESULTS_DIR)/5_3_fillcell.odb
 ECO_OUTPUT ?= $(RESULTS_DIR)/5_route.odb
 ECO_DIR ?= $(BUILD_DIR)/eco
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 2
 
 eco: route
 	$(call flow_stage,$(MAKE) --no-print-directory $(ECO_DIR)/result)
 
 $(ECO_DIR)/result: $(ECO_INPUT) $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_round.tcl \
+		$(PROJECT_DIR)/flow/eco_clocks.tcl $(PROJECT_DIR)/flow/eco_upsize.tcl \
 		$(PROJECT_DIR)/flow/strict_sdc.tcl $(PROJECT_DIR)/flow/route_global_setup.tcl $(wildcard $(PROJECT_DIR)/constraints/*)
 	cd $(PROJECT_DIR) && ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_DIR=$(ECO_DIR) \
 		ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(ROUTE_CORES) BPM_SDC=$(PROJECT_DIR)/constraints/func.sdc \

@@ -21,9 +21,12 @@ proc run_round {round input} {
     return $summary
 }
 
-# Count the endpoints and pins that miss
+# Count the endpoints, pins and nets that miss
+# Antenna nets count as misses too: the closure run's round cleared 95 of 97 antenna nets and every hold
+# miss, and a rule that counted only timing and electrical misses dropped it for 34 more slew pins.
 proc misses {summary} {
-    set count [expr {[dict get $summary setup_endpoints] + [dict get $summary hold_endpoints]}]
+    set count [expr {[dict get $summary setup_endpoints] + [dict get $summary hold_endpoints]
+        + [dict get $summary antenna_nets]}]
     dict for {key value} $summary {
         if {[string match slew_* $key] || [string match capacitance_* $key]} {
             incr count $value
@@ -58,10 +61,10 @@ proc record {line} {
 set best_database $::env(ECO_INPUT)
 if {[catch {run_round 0 $::env(ECO_INPUT)} best]} {
     record "failed round 0: [lindex [split $best \n] 0]"
-    set best [dict create setup_endpoints 1 hold_endpoints 0]
+    set best [dict create setup_endpoints 1 hold_endpoints 0 antenna_nets 0]
     set ::env(ECO_ROUNDS) 0
 } else {
-    record "round 0: [misses $best] misses, [negative_slack $best] ns negative slack"
+    record "round 0: [misses $best] misses, [negative_slack $best] ns negative slack, [dict get $best antenna_nets] antenna nets"
 }
 
 # Repair while a round gains

@@ -121,6 +121,18 @@ if {$round > 0} {
     remove_fillers
     global_route -start_incremental
 
+    # Repair the clock nets and upsize slow drivers, on the extracted parasitics
+    source $::env(PROJECT_DIR)/flow/eco_clocks.tcl
+    source $::env(PROJECT_DIR)/flow/eco_upsize.tcl
+    bpm_upsize::run round_${round}_upsize_1 $directory
+    bpm_upsize::run round_${round}_upsize_2 $directory
+
+    # Estimate the new nets and read the extracted parasitics again for the rest
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $directory/round_${last}_$corner.spef
+    }
+
     # Repair hold first, on the extracted parasitics
     # Hold misses are a few tens of ps at tt and ff (49 endpoints on route 4), which placement estimates
     # do not show: the fifth ECO trial, which repaired on estimates only, found no hold miss at all. The
@@ -308,6 +320,11 @@ if {$round > 0} {
     write_db $directory/round_$round.odb
 }
 
+# Count the antenna nets of the routed database as it comes
+if {$round == 0} {
+    set antennas [check_antennas -report_file $directory/round_0_antennas.rpt]
+}
+
 # Extract at each corner with the kit's rules and via resistances
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
@@ -322,6 +339,7 @@ foreach {corner rc} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
 
 # Write the round's summary
 set summary [report_misses extracted]
+dict set summary antenna_nets $antennas
 if {$round > 0} {
     dict set summary cells_added $added
     dict set summary cells_resized $resized
@@ -329,7 +347,6 @@ if {$round > 0} {
     dict set summary nets_changed $changed_nets
     dict set summary nets_routed_again [dict size $touched]
     dict set summary router_markers $markers
-    dict set summary antenna_nets $antennas
     dict set summary padding_misses $padding_misses
 }
 dict set summary seconds [expr {[clock seconds] - $start}]

@@ -29,6 +29,11 @@ measure. Each was run on the design and on a spoiled copy.
        the ``test_mode`` gate of the adc soft reset tied off
      - ``SCAN SHIFT FAIL`` in each: a chain that reaches two scan inputs,
        267 mismatches on chain 2, and chains 2 and 5 unloading unknowns
+   * - the ``eco`` step of ``scripts/signoff_all.sh``
+     - passes on the ECO stage's record of three lines (rounds 0 and 1,
+       the database written)
+     - a record with a ``failed round 1`` line; no record at all
+     - fails (exit 1) on each
    * - ``scripts/check_clocks.tcl`` on back end 1
      - fails at every corner and mode (core_clk skew 1.39 ns at ss)
      - limits loosened to 6 ns and 2 ns, ff corner
