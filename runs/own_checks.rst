@@ -12,10 +12,17 @@ measure. Each was run on the design and on a spoiled copy.
      - spoiled input
      - result on the spoiled input
    * - ``scripts/four_state.sh rtl``
-     - ``FOUR-STATE PASS``: 5,186 checks, 6 settled words, 0 unknown
+     - ``FOUR-STATE PASS``: 5,192 checks, 6 settled words, 0 unknown
+       (runs/four_state_1.rst)
      - a copy of the RTL whose CIC integrators have no reset (review R5)
      - ``FOUR-STATE FAIL``: 6 unknown link words, such as
        ``0000aXxxxxxxxxxx``
+   * - ``scripts/four_state.sh`` on route 5's final netlist
+     - ``FOUR-STATE PASS``: 5,192 checks, 6 settled words, 0 unknown
+     - the same netlist with flops at zero delay (the script before the
+       change), and ``scan_out`` checked from the release of the reset
+     - ``FOUR-STATE FAIL``: 10 unknowns, ``scan_out[4]`` at four checks
+       between 513 and 553 ns and the low bits of six link words
    * - ``scripts/check_sram_drivers.tcl``
      - ``PASS 9 macros`` (every input bit from a flip-flop without reset or
        a constant)

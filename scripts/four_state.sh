@@ -19,8 +19,12 @@ else
 fi
 
 # Build and run
+# The kit's flops and latches get 1 ns from clock to output, and buffers none, so every branch of a
+# netlist's clock tree switches before any flop output moves. With no delay at all, flops five cells
+# down the tree changed an SRAM's pins ahead of its own clock edge, eight cells down, and the model
+# dropped writes.
 echo "four-state: building $target"
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -o "$out/sim.vvp" \
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o "$out/sim.vvp" \
     tests/four_state/four_state_tb.sv "${models[@]}" "${sources[@]}" 2>&1 | tee "$out/build.log"
 echo "four-state: simulating"
 vvp -n "$out/sim.vvp" +turns=16 | tee "$out/sim.log"

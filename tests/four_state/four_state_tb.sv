@@ -35,6 +35,7 @@ module four_state_tb;
     int check_count = 0;
     int settled_words = 0;
     logic checking = 1'b0;
+    logic scan_checking = 1'b0;
 
     always #6.6665 core_clk = ~core_clk;
     always #6.944 adc_clk = ~adc_clk;
@@ -101,15 +102,17 @@ module four_state_tb;
     endtask
 
     // Count unknown control outputs
+    // scan_out is checked from the adc soft reset on. The chains end on datapath flops, and those of
+    // the adc domain hold what the unloaded sine table gave them until that reset clears them.
     always @(posedge core_clk) begin
         if (checking) begin
             check_count = check_count + 1;
             // Reduce first: Icarus reports a bit-select of a wide vector inside $isunknown as unknown
             if ((^{link_valid, awready, wready, bvalid, bresp, arready, rvalid, rresp,
-                   raw_out[65], scan_out}) === 1'bx) begin
+                   raw_out[65], scan_checking ? scan_out : 8'h00}) === 1'bx) begin
                 unknown_count = unknown_count + 1;
                 if (unknown_count <= 5)
-                    $display("four-state: unknown control output at %0t ns", $time);
+                    $display("four-state: unknown control output at %0t", $time);
             end
         end
     end
@@ -121,7 +124,7 @@ module four_state_tb;
                 settled_words = settled_words + 1;
                 if ((^link_word) === 1'bx) begin
                     unknown_count = unknown_count + 1;
-                    $display("four-state: unknown link word bits at %0t ns: %h", $time, link_word);
+                    $display("four-state: unknown link word bits at %0t: %h", $time, link_word);
                 end
             end
         end
@@ -144,6 +147,7 @@ module four_state_tb;
         int turns;
         if (!$value$plusargs("turns=%d", turns))
             turns = 14;
+        $timeformat(-9, 0, " ns", 0);
         for (int channel = 0; channel < 4; channel++)
             adc_data[channel] = '0;
         // Assert the reset with an edge so every asynchronous clear acts
@@ -157,6 +161,8 @@ module four_state_tb;
 
         // Load the table with the adc domain in reset
         axi_write(14'h0004, 32'h1);
+        repeat (8) @(posedge adc_clk);
+        scan_checking = 1'b1;
         for (int index = 0; index < 512; index++) begin
             real angle;
             angle = 2.0 * 3.14159265358979 * index / 512.0;
