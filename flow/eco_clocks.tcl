@@ -73,8 +73,9 @@ proc bpm_eco_clock::repeater {iterms x y cell type} {
     incr added
     lassign [off_macros $x $y] x y
     set net [[lindex $iterms 0] getNet]
+    set prefix [expr {$type eq "CLOCK" ? "eco_clock" : "eco_repeater"}]
     insert_buffer -buffer_cell $cell -load_pins [lmap iterm $iterms {get_pins [pin_name $iterm]}] \
-        -location [list $x $y] -buffer_name eco_clock_$added -net_name eco_clock_net_$added
+        -location [list $x $y] -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
     set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
     [[lindex $iterms 0] getNet] setSigType $type
     return [$buffer findITerm A]
@@ -111,6 +112,9 @@ proc bpm_eco_clock::repeat {net cell type {shortest 0.0} {step ""}} {
         set step $bpm_eco_clock::step
     }
     set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
     lassign [location $driver] x0 y0
     set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
     set chains {}
@@ -175,22 +179,48 @@ proc bpm_eco_clock::share_load {driver} {
     utl::info FLW 1232 "[$driver getName]: [llength $far] of [llength $loads] clock pins moved to [$twin getName]"
 }
 
-# Clock nets whose buffer inputs are over the limit at ss
-proc bpm_eco_clock::long_nets {} {
+# Nets of the clock trees, from each clock port through buffers, inverters and clock gates
+# Logic also uses clkbuf and clkinv cells, so a net counts only if a tree reaches it.
+proc bpm_eco_clock::tree_nets {} {
     variable block
-    variable input_limit
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-        if {![regexp {__(clkbuf|clkinv|s?dlclkp)_} [[$inst getMaster] getName]]} continue
-        set input [expr {[regexp {dlclkp} [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-        set net [$input getNet]
-        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-        set pin [get_pins -quiet [pin_name $input]]
-        if {$pin ne "" && [slew $pin ss_100C_1v60] > $input_limit} {
-            dict set nets [$net getName] $net
+    set found [dict create]
+    set queue [lmap port {core_clk axi_clk adc_clk link_clk} {$block findNet $port}]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || ![regexp {__(clkbuf|buf|clkinv|inv|s?dlclkp|clkdlybuf4s\d+)_} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
         }
     }
-    return [dict values $nets]
+    return [dict values $found]
+}
+
+# Clock nets with a buffer or gate input over the limit at ss
+proc bpm_eco_clock::long_nets {} {
+    variable input_limit
+    set nets {}
+    foreach net [tree_nets] {
+        if {[$net getFirstOutput] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            if {[regexp {__s?dff|__s?edf} [[[$iterm getInst] getMaster] getName]]} continue
+            set pin [get_pins -quiet [pin_name $iterm]]
+            if {$pin ne "" && [slew $pin ss_100C_1v60] > $input_limit} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
 }
 
 # Drivers of register and SRAM clock pins over the limit at tt
@@ -217,7 +247,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     foreach net [bpm_eco_clock::long_nets] {
         if {[$net getName] in $repaired} continue
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
             set slew [bpm_eco_clock::slew [get_pins [bpm_eco_clock::pin_name $iterm]] ss_100C_1v60]
             if {$slew > $worst_slew} {
                 set worst $net

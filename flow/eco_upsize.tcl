@@ -11,7 +11,7 @@ namespace eval bpm_upsize {
     # Repeaters on a data net: nearest load group and longest wire between them, in um
     variable shortest 300.0
     variable step 400.0
-    variable skip {__(diode|conb|clkbuf|clkinv|clkdlybuf|dlclkp|sdlclkp|dlygate|fill|tap|decap)}
+    variable skip {__(diode|conb|dlclkp|sdlclkp|dlygate|fill|tap|decap)}
 }
 
 # Worst slew on a net at the slow corner, over its driver and loads
@@ -43,13 +43,17 @@ proc bpm_upsize::larger_cells {master} {
     return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
 }
 
-# Drivers of the nets with a pin over the slew limit at the slow corner
+# Drivers of the nets with a pin over the slew limit at the slow corner, clock trees aside
 proc bpm_upsize::drivers {report} {
     variable skip
     set handle [open $report]
     set text [read $handle]
     close $handle
     set drivers [dict create]
+    set clock_nets [dict create]
+    foreach net [bpm_eco_clock::tree_nets] {
+        dict set clock_nets [$net getName] 1
+    }
     foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
@@ -58,8 +62,9 @@ proc bpm_upsize::drivers {report} {
         foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
             set inst [get_cells -of_objects $driver]
             set master [get_property $inst ref_name]
-            if {[regexp $skip $master] || [llength [get_property $driver clocks]]} continue
-            dict set drivers [get_full_name $inst] [get_full_name $net]
+            set db_net [[sta::sta_to_db_pin $driver] getNet]
+            if {[regexp $skip $master] || [dict exists $clock_nets [$db_net getName]]} continue
+            dict set drivers [get_full_name $inst] [list [get_full_name $net] $db_net]
         }
     }
     return $drivers
@@ -81,7 +86,8 @@ proc bpm_upsize::run {label directory} {
     set upsized 0
     set repeated 0
     set short 0
-    dict for {name net_name} $drivers {
+    dict for {name entry} $drivers {
+        lassign $entry net_name db_net
         set inst [get_cells $name]
         set net [get_nets $net_name]
         set before [net_slew $net]
@@ -96,7 +102,7 @@ proc bpm_upsize::run {label directory} {
         }
         set after [net_slew $net]
         if {$after > $target} {
-            if {[bpm_eco_clock::repeat [[ord::get_db_block] findNet $net_name] sky130_fd_sc_hd__buf_8 SIGNAL \
+            if {[bpm_eco_clock::repeat $db_net sky130_fd_sc_hd__buf_8 SIGNAL \
                      $shortest $step]} {
                 incr repeated
                 continue
