@@ -267,11 +267,15 @@ not repeat, with the fix and the run that measures it.
      - medium
      - Every chain ends on a flop with a reset that is not a synchronizer
        stage (``flow/scan_stitch.tcl``). On route 5's final netlist the
-       run still fails, now with 10 unknowns: a control output while the
-       sine table loads and the low bits of six link words; cause not
-       found. Open.
+       run then failed with 10 unknowns, from two causes that are not in
+       the design: a zero-delay race between the delay-line SRAM's clock
+       pin, eight cells down the tree, and the flops that drive its pins,
+       and ``scan_out[4]`` showing a CIC integrator that holds the unloaded
+       sine table's X until the adc soft reset. The check now gives flops
+       1 ns from clock to output and checks ``scan_out`` from that reset
+       on; route 5's netlist passes with 0 unknowns in 5,192 checks.
      - ``scripts/four_state.sh`` on the routed netlist
-       (``runs/release_1.rst``)
+       (``runs/four_state_1.rst``)
    * - C9
      - Hold missed by 0.070 ns at ff and 0.106 ns at tt after the tree.
      - medium

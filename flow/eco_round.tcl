@@ -156,10 +156,19 @@ if {$round > 0} {
 
     # Delay the hold endpoints that repair_timing leaves (RSZ-0064)
     # A delay cell goes in front of the register pin alone, and only where the setup slack at that pin
-    # takes the cell's delay at the slow corner.
-    set index 0
+    # takes the cell's delay at the slow corner. The endpoints are listed by name before the first cell
+    # goes in, since an insertion leaves the found paths dangling (SIGABRT in the closure run's round 1).
+    set endpoints {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-        set pin [get_property $path endpoint]
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    set index 0
+    foreach name $endpoints {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::warn FLW 1219 "hold endpoint $name left: not a cell pin"
+            continue
+        }
         if {[get_property $pin slack_max] < 1.0} {
             utl::warn FLW 1211 "hold endpoint [get_full_name $pin] left: setup slack [get_property $pin slack_max] ns"
             continue
