@@ -131,9 +131,13 @@ proc bpm_eco_clock::repeat {net cell type {shortest 0.0} {step ""}} {
     set count [expr {max($shortest > 0.0 ? 2 : 1, int(ceil($longest / $step)))}]
 
     # Insert from each group back towards the driver, the last repeater at the group's centre
+    # With more than one group each chain also starts beside the driver, so that the driver sees only
+    # short stubs: on the closure run's first round the link_clk trunk still drove its three taps'
+    # repeaters, each under 1 mm away, over all their wire (0.90 to 0.98 ns at ss).
+    set first [expr {[llength $chains] > 1 ? 0 : 1}]
     foreach chain $chains {
         lassign $chain loads x1 y1 length
-        for {set index $count} {$index >= 1} {incr index -1} {
+        for {set index $count} {$index >= $first} {incr index -1} {
             set along [expr {$length * $index / $count}]
             if {$along <= abs($y1 - $y0)} {
                 set x $x0
@@ -145,8 +149,9 @@ proc bpm_eco_clock::repeat {net cell type {shortest 0.0} {step ""}} {
             set loads [list [repeater $loads $x $y $cell $type]]
         }
     }
-    utl::info FLW 1231 "[$net getName]: [llength $chains] load groups, $count repeaters on the way to each"
-    return [expr {$count * [llength $chains]}]
+    set per_chain [expr {$count - $first + 1}]
+    utl::info FLW 1231 "[$net getName]: [llength $chains] load groups, $per_chain repeaters on the way to each"
+    return [expr {$per_chain * [llength $chains]}]
 }
 
 # Give the far half of a leaf's loads a second driver on the leaf's input
