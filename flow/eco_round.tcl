@@ -88,15 +88,12 @@ proc destroy_wires {nets} {
     }
 }
 
+# Fill with the platform's filler cells only
+# The merged LEF also holds sky130_ef_sc_hd__fill_8 and sky130_ef_sc_hd__fakediode_2 as spacers, which
+# have no GDS: the closure run's second round filled with 357,106 and 82,791 of them, and the GDS
+# merge of the finishing stage stopped on them.
 set block [ord::get_db_block]
-set fillers {}
-foreach master [[ord::get_db] getLibs] {
-    foreach cell [$master getMasters] {
-        if {[$cell getType] eq "CORE_SPACER"} {
-            lappend fillers [$cell getName]
-        }
-    }
-}
+set fillers {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 if {$round > 0} {
     # Read the last round's extracted parasitics
