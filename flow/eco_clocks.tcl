@@ -245,35 +245,37 @@ proc bpm_eco_clock::slow_leaves {} {
 # Repair the worst long net and look again, up to six times
 # A trunk buffer's output slew follows its input slew, so the nets below the root are judged only
 # after the root net has its repeaters.
-set repaired {}
-for {set pass 1} {$pass <= 6} {incr pass} {
-    set worst ""
-    set worst_slew 0.0
-    foreach net [bpm_eco_clock::long_nets] {
-        if {[$net getName] in $repaired} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-            set slew [bpm_eco_clock::slew [get_pins [bpm_eco_clock::pin_name $iterm]] ss_100C_1v60]
-            if {$slew > $worst_slew} {
-                set worst $net
-                set worst_slew $slew
+proc bpm_eco_clock::run {} {
+    set repaired {}
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set worst ""
+        set worst_slew 0.0
+        foreach net [bpm_eco_clock::long_nets] {
+            if {[$net getName] in $repaired} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+                set slew [bpm_eco_clock::slew [get_pins [bpm_eco_clock::pin_name $iterm]] ss_100C_1v60]
+                if {$slew > $worst_slew} {
+                    set worst $net
+                    set worst_slew $slew
+                }
             }
         }
+        if {$worst eq ""} break
+        utl::info FLW 1236 [format "clock net %s: %.3f ns at ss" [$worst getName] $worst_slew]
+        bpm_eco_clock::repeat $worst $bpm_eco_clock::cell CLOCK
+        lappend repaired [$worst getName]
     }
-    if {$worst eq ""} break
-    utl::info FLW 1236 [format "clock net %s: %.3f ns at ss" [$worst getName] $worst_slew]
-    bpm_eco_clock::repeat $worst $bpm_eco_clock::cell CLOCK
-    lappend repaired [$worst getName]
-}
-foreach driver [bpm_eco_clock::slow_leaves] {
-    set master [[$driver getMaster] getName]
-    if {[regexp {__clkbuf_(1|2|4|8)$} $master]} {
-        $driver swapMaster [[ord::get_db] findMaster $bpm_eco_clock::cell]
-        utl::info FLW 1233 "[$driver getName] upsized from $master"
-    } elseif {[regexp {__clkbuf_16$} $master]} {
-        bpm_eco_clock::share_load $driver
-    } else {
-        utl::warn FLW 1234 "[$driver getName] ($master) drives clock pins over the limit and is left as it is"
+    foreach driver [bpm_eco_clock::slow_leaves] {
+        set master [[$driver getMaster] getName]
+        if {[regexp {__clkbuf_(1|2|4|8)$} $master]} {
+            $driver swapMaster [[ord::get_db] findMaster $bpm_eco_clock::cell]
+            utl::info FLW 1233 "[$driver getName] upsized from $master"
+        } elseif {[regexp {__clkbuf_16$} $master]} {
+            bpm_eco_clock::share_load $driver
+        } else {
+            utl::warn FLW 1234 "[$driver getName] ($master) drives clock pins over the limit and is left as it is"
+        }
     }
+    utl::info FLW 1235 "clock repair: $bpm_eco_clock::added clock buffers added"
 }
-utl::info FLW 1235 "clock repair: $bpm_eco_clock::added clock buffers added"
