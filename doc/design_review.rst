@@ -192,7 +192,11 @@ not repeat, with the fix and the run that measures it.
        parasitics; insertion is still about 0.4 ns over on core_clk. On
        route 5's routed layout (release run) core_clk has 4.232 ns of
        insertion and 0.752 ns of skew at ss, and misses both; axi_clk,
-       adc_clk and link_clk meet both at every corner. Open.
+       adc_clk and link_clk meet both at every corner. The root drives
+       0.64 pF at 1.11 ns of slew (the tree lets a clkbuf_16 drive
+       1.5 mm); the ECO's repeaters there took the sign-off mean insertion
+       to 4.142 ns, but their uneven use on one trunk put three core_clk
+       port registers over 0.5 ns from the mean (closure run 2). Open.
      - ``runs/clock_tree_2.rst``, ``runs/release_1.rst``;
        ``scripts/check_clocks.tcl`` in the sign-off run
    * - C2
@@ -203,9 +207,13 @@ not repeat, with the fix and the run that measures it.
        gaps over 300 um, on a trunk buffer at the middle of their span
        (route 4's single tap had 1.17 ns of slew at its far leaves), and
        every clock pin held to 150 ps at tt by splitting its driver's load
-       (``flow/cts_balance.tcl``).
-     - ``runs/clock_tree_2.rst``, ``runs/clock_tree_3.rst``; sign-off
-       clocks check
+       (``flow/cts_balance.tcl``). The tree stage judges tt from ss on
+       placement parasitics, and route 5 had 20 pins at up to 155.25 ps
+       behind one leaf; the ECO stage splits such a leaf on the extracted
+       parasitics (``flow/eco_clocks.tcl``), and closure run 2 has none
+       over (worst 135.4 ps).
+     - ``runs/clock_tree_2.rst``, ``runs/clock_tree_3.rst``,
+       ``runs/eco_2.rst``; sign-off clocks check
    * - C3
      - The worst setup path (-1.184 ns) was the link FIFO full flag into 64
        storage enables on one buf_4 over a 0.38 pF wire, which no repair
@@ -285,8 +293,13 @@ not repeat, with the fix and the run that measures it.
        and finishing), which also repairs the test inputs' nets and
        antennas. Its trials on route 4 took 584 slew and 46 capacitance
        misses and 56 hold endpoints in one round, routed clean, and left
-       20 antenna nets.
-     - ``runs/route_3.rst``, ``runs/eco_1.rst``; sign-off timing
+       20 antenna nets. With clock repeaters, driver upsizing on the
+       extracted parasitics and two rounds, closure run 2 took route 5
+       from 97 antenna nets to 0 and from 346 slew pins to 13, but ended
+       with 126 new hold endpoints from its own clock edits; the stage now
+       edits clock nets in its first round only. Open.
+     - ``runs/route_3.rst``, ``runs/eco_1.rst``, ``runs/eco_2.rst``;
+       sign-off timing
    * - C10
      - CI took about 110 minutes, and global placement 95, because
        ``scan_en`` reached the placer as one net of 11,290 pins.

@@ -264,6 +264,17 @@ beside 2.373 mm2 of SRAM.
      -
      - 0 markers; 2 antenna nets; 380 slew pins at ss
      -
+   * - closure run 2, route 5 with the ECO of ``1ab1595`` (two rounds)
+     - ``eco_2.rst``
+     - ECO round 2 kept; finishing stopped at the GDS merge; sign-off
+       ``--only slack,electrical,clocks,antenna``
+     - 0.907 (worst)
+     - 0
+     - -0.270 tt (73 endpoints), -0.225 ff (126)
+     -
+     - 0 markers; 0 antenna nets; 13 slew pins at ss; clock slew 135 ps
+       at tt; core_clk port registers 1.072 ns from their mean
+     -
 
 Placement 5 is a whole ``make place`` with the repair hooks as committed
 (``flow/prepare_repair.tcl`` and ``flow/place_repair.tcl``); its first pass,
@@ -273,6 +284,7 @@ gave 2.011 / 2.166 / 9.212 / 3.927 ns at 44.3%.
 ``floorplan.rst`` derives the core, the macro placement and the power grid,
 ``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow
 failing once on a spoiled input. ``place.png`` is the placement of the last
-run and ``layout.png`` the routed layout of route 5 (the release run), both drawn by
+run and ``layout.png`` the routed layout of closure run 2 (route 5 after its
+two ECO rounds, ``eco_2.rst``), both drawn by
 ``scripts/placement_image.tcl`` (``make placement-image``,
 ``make layout-image``).

@@ -12,11 +12,13 @@ of which stop and restart while the core runs.
 
 ![routed layout](runs/layout.png)
 
+The picture is route 5 after closure run 2's two ECO rounds.
+
 **Status: not signed off.** `make signoff` builds `bpm` to GDS, runs the
 ECO stage, the sign-off command in both modes at three corners, and then
 the project's own checks (`scripts/signoff_all.sh`). Release 1.0 is that
 command once, end to end, on a clean clone of commit `6325773` with an
-empty `build/` (runs/release_1.rst). Its layout is route 5, shown above.
+empty `build/` (runs/release_1.rst). Its layout is route 5.
 The sign-off command ended `SIGNOFF FAIL`: 23 checks passed, rtl failed
 only because `signoff/pending` still listed it after its proof passed (the
 row is removed since), and antenna, slack, clocks, electrical and record
@@ -45,7 +47,7 @@ table gives the release run's figures (runs/README.rst has each run).
 | antenna nets | 0 | 97 | release run |
 | DRC, LVS | clean | pass (SRAMs black boxes, density not checked) | release run |
 | scan shift, every chain, final layout | passes | passes | `scripts/scan_shift.sh`, release run |
-| no unknown control output after reset | RTL and routed netlist | RTL passes; final netlist fails: 10 unknowns in 5,185 checks (a control output while the sine table loads, low bits of six link words), cause not found | `scripts/four_state.sh`, release run |
+| no unknown control output after reset | RTL and routed netlist | RTL passes; final netlist fails: 10 unknowns in 5,185 checks (`scan_out[4]` while the sine table loads, low bits of six link words; causes in runs/four_state_1.rst) | `scripts/four_state.sh`, release run |
 | stop runs on the final netlist | all pass | 4 runs and 2 reports, 0 failed | `scripts/stop_runs.sh`, release run |
 | hand-off views read back | pass | pass: 1,168 arcs a corner within 20 ps + 2% of the flat run (largest 59.4 ps at ss, on the output arc of `raw_out[12]`) | `scripts/check_views.py`, release run |
 
@@ -57,7 +59,36 @@ routed. The ECO trials of runs/eco_1.rst led to the repair of commit
 estimates). On route 5 that round cleared every hold miss and took the
 antenna nets from 97 to 2, with no routing marker, but left 380 pins over
 slew at ss against 346, so the same rule dropped it too (runs/release_1.rst,
-closure run). The rule and the slew that the repair leaves are open.
+closure run).
+
+### After release 1.0
+
+The ECO stage now repairs clock nets (repeaters on long trunks, a second
+driver for a slow leaf) and upsizes or repeats slow data drivers on the
+extracted parasitics, counts antenna nets in its rule, and runs two rounds
+(runs/eco_2.rst). Closure run 2 ran it on route 5 (commit `1ab1595`). Its
+finishing stage stopped at the GDS merge, on filler cells without GDS that
+the ECO had placed (fixed in `36de881`), so the sign-off command ran on its
+final database with `--only slack,electrical,clocks,antenna`, and the
+project's own checks did not run on it. The four-state check was changed
+after the release run (runs/four_state_1.rst) and passes on route 5's
+final netlist.
+
+| target | route 5 (release run) | closure run 2 |
+|---|---|---|
+| antenna nets | 97 | 0 |
+| hold, ss / tt / ff | -0.082 / -0.127 / -0.102 ns | -0.097 / -0.270 / -0.225 ns (1, 73 and 126 endpoints) |
+| setup, ss | +1.208 ns | +0.907 ns |
+| pins over slew at ss | 346 | 13 |
+| pins over capacitance, ss / tt / ff | 10 / 7 / 2 | 1 / 1 / 0 |
+| clock slew at tt | 20 pins over 150 ps | none over (worst 135.4 ps) |
+| core_clk port registers from their mean at ss | within 0.5 ns | 1.072 ns (3 of 8 over) |
+| four-state, final netlist | FAIL, 10 unknowns (script of the release) | route 5's netlist passes with the changed script (0 of 5,192) |
+
+The hold misses and the port register skew come from the ECO's own clock
+repeaters: each round repaired hold before they were extracted, and core_clk
+trunk 2 took three repeaters that no sibling branch matched. The stage now
+edits clock nets in its first round only; balancing the trunks is open.
 
 ## Release 1.0
 
