@@ -296,8 +296,10 @@ not repeat, with the fix and the run that measures it.
        20 antenna nets. With clock repeaters, driver upsizing on the
        extracted parasitics and two rounds, closure run 2 took route 5
        from 97 antenna nets to 0 and from 346 slew pins to 13, but ended
-       with 126 new hold endpoints from its own clock edits; the stage now
-       edits clock nets in its first round only. Open.
+       with 126 new hold endpoints from its own clock edits. With clock
+       edits in the first round only, closure run 3 left one hold
+       endpoint (-0.234 ns at tt, axi_clk to core_clk), 7 slew pins and
+       one capacitance pin at sign-off. Open.
      - ``runs/route_3.rst``, ``runs/eco_1.rst``, ``runs/eco_2.rst``;
        sign-off timing
    * - C10

@@ -275,6 +275,16 @@ beside 2.373 mm2 of SRAM.
      - 0 markers; 0 antenna nets; 13 slew pins at ss; clock slew 135 ps
        at tt; core_clk port registers 1.072 ns from their mean
      -
+   * - closure run 3, route 5 with the ECO of ``45722fa`` (``make signoff``)
+     - ``eco_2.rst``
+     - sign-off run, read before its drc, lvs and routing checks ended
+     - met
+     - 0
+     - -0.234 tt (1 endpoint), -0.213 ff (2)
+     -
+     - 0 markers in the ECO; 0 antenna nets; 7 slew pins at ss; core_clk
+       port registers 0.816 ns from their mean
+     -
 
 Placement 5 is a whole ``make place`` with the repair hooks as committed
 (``flow/prepare_repair.tcl`` and ``flow/place_repair.tcl``); its first pass,
@@ -284,7 +294,7 @@ gave 2.011 / 2.166 / 9.212 / 3.927 ns at 44.3%.
 ``floorplan.rst`` derives the core, the macro placement and the power grid,
 ``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow
 failing once on a spoiled input. ``place.png`` is the placement of the last
-run and ``layout.png`` the routed layout of closure run 2 (route 5 after its
+run and ``layout.png`` the routed layout of closure run 3 (route 5 after its
 two ECO rounds, ``eco_2.rst``), both drawn by
 ``scripts/placement_image.tcl`` (``make placement-image``,
 ``make layout-image``).

@@ -177,3 +177,95 @@ after round 1).
 
 Not checked on this run: DRC, LVS, the rest of the sign-off command, the
 project's own checks, and the GDS. The run was not a release run.
+
+Closure run 3
+-------------
+
+The same start on commit ``45722fa``: fillers from the platform's list,
+clock nets repaired in round 1 only, and each repeater chain of a net with
+several load groups beginning beside its driver. Round 1 added 23 clock
+buffers (three on the way to each of the root's and trunk 2's two groups,
+two to each of the link_clk trunk's three and trunk 4's two, the leaf's
+second driver) and the SRAM leaf upsizing; round 2 edited no clock net,
+found 238 hold endpoints on the extracted parasitics and met them
+(+0.030 ns) before routing. The ECO took 5,936 s (round 0 257 s, round 1
+3,563 s, round 2 2,116 s), and the finishing stage wrote the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO's own extraction
+     - route 5 (round 0)
+     - round 1
+     - round 2
+   * - pins over slew, ss / tt / ff
+     - 346 / 0 / 0
+     - 172 / 0 / 0
+     - 7 / 0 / 0
+   * - pins over capacitance, ss / tt / ff
+     - 10 / 7 / 2
+     - 1 / 0 / 0
+     - 1 / 0 / 0
+   * - hold endpoints; worst at tt (ns)
+     - 12; -0.127
+     - 197; -0.318
+     - 2; -0.234
+   * - antenna nets
+     - 97
+     - 5
+     - 0
+   * - router markers
+     -
+     - 0
+     - 0
+   * - cells added / resized; nets routed again
+     -
+     - 359 / 266; 4,864
+     - 241 / 4; 1,945
+   * - misses counted by the rule
+     - 474
+     - 375
+     - 10
+
+The seven slew pins left at ss are the inputs of buffers on the history
+writer's SRAM input nets (0.78 to 0.85 ns) and one hold buffer driving
+``u_regfile/table_wdata[6]`` (0.87 ns); the capacitance pin is
+``u_delay_q`` ``dout1[16]`` again.
+
+The sign-off command of this run (``make signoff``, the run's own
+``build/signoff/bpm``) gave, as far as it had reached when this record was
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - closure run 3
+   * - design, bench, size, structure, coverage, equiv, crossings, mutants,
+       gatesim (20 of 20), placement, power, grid, rtl, ir, macros,
+       parasitics, corners
+     - pass
+   * - antenna
+     - 0 nets (fails only on its stale pending row, since removed)
+   * - hold, ss / tt / ff
+     - -0.039 / -0.234 / -0.213 ns; 1 / 1 / 2 endpoints, all
+       ``u_axi_slave/write_data[8]`` to ``u_regfile/table_wdata[8]``
+   * - slew at ss
+     - 7 pins, worst 0.870 ns (a hold buffer, ``hold29915``, into
+       ``u_regfile/table_wdata[6]``)
+   * - capacitance at ss / tt
+     - 1 / 1 pin, ``u_delay_q`` ``dout1[16]`` at 28.89 / 27.59 fF (limit
+       27.56)
+   * - clocks
+     - 27 of 28 items: clock slew at tt met; core_clk port registers
+       0.816 ns from their mean at ss (3 of 8 over 0.5 ns,
+       ``u_position/u_divide_y/bit_count_q[2]``), met at tt
+   * - constrained
+     - pass
+
+The drc, lvs and routing checks and the project's own checks had not
+ended; their results were not read for this record. The hold endpoint
+left is one that the second round's repair met before routing; the port
+register skew comes from trunk 2's three repeaters, which no sibling
+trunk matches. Balancing the trunks, the hold buffer's slew and the SRAM
+output's capacitance are the next items.

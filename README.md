@@ -12,7 +12,7 @@ of which stop and restart while the core runs.
 
 ![routed layout](runs/layout.png)
 
-The picture is route 5 after closure run 2's two ECO rounds.
+The picture is route 5 after closure run 3's two ECO rounds.
 
 **Status: not signed off.** `make signoff` builds `bpm` to GDS, runs the
 ECO stage, the sign-off command in both modes at three corners, and then
@@ -74,21 +74,30 @@ project's own checks did not run on it. The four-state check was changed
 after the release run (runs/four_state_1.rst) and passes on route 5's
 final netlist.
 
-| target | route 5 (release run) | closure run 2 |
-|---|---|---|
-| antenna nets | 97 | 0 |
-| hold, ss / tt / ff | -0.082 / -0.127 / -0.102 ns | -0.097 / -0.270 / -0.225 ns (1, 73 and 126 endpoints) |
-| setup, ss | +1.208 ns | +0.907 ns |
-| pins over slew at ss | 346 | 13 |
-| pins over capacitance, ss / tt / ff | 10 / 7 / 2 | 1 / 1 / 0 |
-| clock slew at tt | 20 pins over 150 ps | none over (worst 135.4 ps) |
-| core_clk port registers from their mean at ss | within 0.5 ns | 1.072 ns (3 of 8 over) |
-| four-state, final netlist | FAIL, 10 unknowns (script of the release) | route 5's netlist passes with the changed script (0 of 5,192) |
+Closure run 3 (commit `45722fa`: platform fillers, clock nets edited in the
+first round only) then ran `make signoff` from the same start. Its
+finishing stage wrote the GDS, and the table gives what its sign-off
+command had reported when this was written; its drc, lvs and routing
+checks and the project's own checks were still running.
 
-The hold misses and the port register skew come from the ECO's own clock
-repeaters: each round repaired hold before they were extracted, and core_clk
-trunk 2 took three repeaters that no sibling branch matched. The stage now
-edits clock nets in its first round only; balancing the trunks is open.
+| target | route 5 (release run) | closure run 2 | closure run 3 |
+|---|---|---|---|
+| antenna nets | 97 | 0 | 0 |
+| hold, ss / tt / ff | -0.082 / -0.127 / -0.102 ns | -0.097 / -0.270 / -0.225 ns (1, 73 and 126 endpoints) | -0.039 / -0.234 / -0.213 ns (1, 1 and 2 endpoints) |
+| setup, ss | +1.208 ns | +0.907 ns | met |
+| pins over slew at ss | 346 | 13 | 7 |
+| pins over capacitance, ss / tt / ff | 10 / 7 / 2 | 1 / 1 / 0 | 1 / 1 / 0 |
+| clock slew at tt | 20 pins over 150 ps | none over (worst 135.4 ps) | none over |
+| core_clk port registers from their mean at ss | within 0.5 ns | 1.072 ns (3 of 8 over) | 0.816 ns (3 of 8 over) |
+| four-state, final netlist | FAIL, 10 unknowns (script of the release) | not run | not read |
+
+The port register skew comes from the ECO's own clock repeaters: core_clk
+trunk 2 took three on the way to each of its groups, and no sibling branch
+was delayed to match. Closure run 2's hold misses came from clock edits that
+its hold repair could not yet see; with them in the first round only, one
+axi_clk to core_clk endpoint is left. Balancing the trunks, that endpoint,
+a hold buffer's slew and one SRAM output's capacitance are open. Route 5's
+netlist passes the changed four-state check (0 unknowns in 5,192 checks).
 
 ## Release 1.0
 
