@@ -260,11 +260,15 @@ written:
      - 27 of 28 items: clock slew at tt met; core_clk port registers
        0.816 ns from their mean at ss (3 of 8 over 0.5 ns,
        ``u_position/u_divide_y/bit_count_q[2]``), met at tt
-   * - constrained
+   * - constrained, sdc
      - pass
+   * - lvs
+     - pass (SRAMs as black boxes)
 
-The drc, lvs and routing checks and the project's own checks had not
-ended; their results were not read for this record. The hold endpoint
+The drc and routing checks and the project's own checks had not ended;
+their results were not read for this record. ``scripts/four_state.sh`` was
+run by hand on the run's final netlist beside the sign-off: ``FOUR-STATE
+PASS``, 5,192 checks, 6 settled words, 0 unknown. The hold endpoint
 left is one that the second round's repair met before routing; the port
 register skew comes from trunk 2's three repeaters, which no sibling
 trunk matches. Balancing the trunks, the hold buffer's slew and the SRAM

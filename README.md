@@ -77,8 +77,8 @@ final netlist.
 Closure run 3 (commit `45722fa`: platform fillers, clock nets edited in the
 first round only) then ran `make signoff` from the same start. Its
 finishing stage wrote the GDS, and the table gives what its sign-off
-command had reported when this was written; its drc, lvs and routing
-checks and the project's own checks were still running.
+command had reported when this was written (lvs passed); its drc and
+routing checks and the project's own checks were still running.
 
 | target | route 5 (release run) | closure run 2 | closure run 3 |
 |---|---|---|---|
@@ -89,7 +89,7 @@ checks and the project's own checks were still running.
 | pins over capacitance, ss / tt / ff | 10 / 7 / 2 | 1 / 1 / 0 | 1 / 1 / 0 |
 | clock slew at tt | 20 pins over 150 ps | none over (worst 135.4 ps) | none over |
 | core_clk port registers from their mean at ss | within 0.5 ns | 1.072 ns (3 of 8 over) | 0.816 ns (3 of 8 over) |
-| four-state, final netlist | FAIL, 10 unknowns (script of the release) | not run | not read |
+| four-state, final netlist | FAIL, 10 unknowns (script of the release) | not run | PASS, 0 unknowns in 5,192 checks (`scripts/four_state.sh` run on its netlist beside the sign-off) |
 
 The port register skew comes from the ECO's own clock repeaters: core_clk
 trunk 2 took three on the way to each of its groups, and no sibling branch
