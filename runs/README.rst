@@ -277,7 +277,7 @@ beside 2.373 mm2 of SRAM.
      -
    * - closure run 3, route 5 with the ECO of ``45722fa`` (``make signoff``)
      - ``eco_2.rst``
-     - sign-off run, read before its drc and routing checks ended (lvs passes)
+     - sign-off run, read before its drc check ended (lvs and routing pass)
      - met
      - 0
      - -0.234 tt (1 endpoint), -0.213 ff (2)

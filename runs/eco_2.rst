@@ -264,9 +264,11 @@ written:
      - pass
    * - lvs
      - pass (SRAMs as black boxes)
+   * - routing
+     - pass
 
-The drc and routing checks and the project's own checks had not ended;
-their results were not read for this record. ``scripts/four_state.sh`` was
+The drc check had not ended when this record was written, and the run was
+stopped before the project's own checks. ``scripts/four_state.sh`` was
 run by hand on the run's final netlist beside the sign-off: ``FOUR-STATE
 PASS``, 5,192 checks, 6 settled words, 0 unknown. The hold endpoint
 left is one that the second round's repair met before routing; the port

@@ -77,8 +77,9 @@ final netlist.
 Closure run 3 (commit `45722fa`: platform fillers, clock nets edited in the
 first round only) then ran `make signoff` from the same start. Its
 finishing stage wrote the GDS, and the table gives what its sign-off
-command had reported when this was written (lvs passed); its drc and
-routing checks and the project's own checks were still running.
+command had reported when this was written (lvs and routing passed); its
+drc check was still running, and the run was stopped before the project's
+own checks, of which only the four-state run was made, by hand.
 
 | target | route 5 (release run) | closure run 2 | closure run 3 |
 |---|---|---|---|
