@@ -141,12 +141,14 @@ check-views-spoiled:
 # copy of it, 5_route.odb, from which the finishing stage makes 6_final.odb and the GDS. It is redone
 # when that database or its scripts change (dates settled by content). Its record, build/bpm/eco/result,
 # lists each round and any round that failed; the sign-off steps fail on a failed round.
-# Two rounds by default, about an hour each (runs/eco_1.rst): the first round's clock repeaters and
-# upsized drivers are placed on estimates, and only the second sees them extracted.
+# Three rounds by default, 35 to 60 minutes each (runs/eco_2.rst): each round's repeaters, trims,
+# upsized drivers and hold buffers are placed on estimates, and only the next round sees them
+# extracted; on closure run 3 the second and last round left 7 slew pins behind its own hold and
+# repeater buffers.
 ECO_INPUT ?= $(RESULTS_DIR)/5_3_fillcell.odb
 ECO_OUTPUT ?= $(RESULTS_DIR)/5_route.odb
 ECO_DIR ?= $(BUILD_DIR)/eco
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 
 eco: route
 	$(call flow_stage,$(MAKE) --no-print-directory $(ECO_DIR)/result)

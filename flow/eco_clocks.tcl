@@ -17,6 +17,11 @@ namespace eval bpm_eco_clock {
     variable input_limit 0.70
     variable pin_limit 0.140
     variable added 0
+    # Trim stage in front of an early node: one clkbuf_16 driving the next beside it, about 0.11 ns at tt
+    # (the axi_clk trims of closure run 3) and 0.21 ns at ss (8 trims took a clock gate's registers
+    # 1.67 ns later on closure run 3's database)
+    variable trim_delay 0.21
+    variable trims 0
 }
 
 proc bpm_eco_clock::slew {pin corner} {
@@ -278,4 +283,185 @@ proc bpm_eco_clock::run {} {
         }
     }
     utl::info FLW 1235 "clock repair: $bpm_eco_clock::added clock buffers added"
+}
+
+# Tree balance after the clock edits
+# The repeaters of one round leave the trees' first nodes apart: on closure run 3 the core_clk
+# registers below trunk 2, which got three repeaters on the way to each of its groups, came 1.0 ns
+# after those of trunk 5 and 1.7 ns after those of the clock gates at ss, so 3 of the 8 scan port
+# registers stood 0.82 ns from their mean (limit 0.5); and axi_clk, trimmed at the tree stage to the
+# core_clk mean, then came 1.2 ns early, which left a hold miss of -0.23 ns at tt from
+# u_axi_slave/write_data[8] to u_regfile/table_wdata[8]. Each first node of core_clk, the cells that
+# the root's net reaches past repeaters and trims, gets clkbuf_16 trims in front of its input up to
+# the latest node's mean register arrival at ss; then the axi_clk branch is brought to the core_clk
+# mean. Trims stand beside their node, so their short nets are judged well on estimates.
+
+proc bpm_eco_clock::is_clock_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [regexp {__(clkbuf|buf|clkinv|inv|s?dlclkp|clkdlybuf4s\d+)_} [$master getName]]}]
+}
+
+proc bpm_eco_clock::output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# A repeater or trim cell that the balance passes through
+proc bpm_eco_clock::is_stage {inst} {
+    return [expr {[is_clock_cell $inst] && [regexp {(eco_clock_\d+|_trim\d+|eco_trim_\d+)$} [$inst getName]]}]
+}
+
+# Register and SRAM clock pins below a net, as {name is_register}
+proc bpm_eco_clock::sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_clock_cell $inst]} {
+            set output [output_net $inst]
+            if {$output ne "NULL"} {
+                lappend found {*}[sinks $output]
+            }
+        } else {
+            lappend found [list [pin_name $iterm] [expr {![[$inst getMaster] isBlock]}]]
+        }
+    }
+    return $found
+}
+
+# First nodes of a clock: the input pins that the root's output net reaches through repeaters and trims
+proc bpm_eco_clock::first_nodes {clock} {
+    variable block
+    set port_net [$block findNet $clock]
+    set loads [lmap iterm [$port_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] != 1 || ![is_clock_cell [[lindex $loads 0] getInst]]} {
+        error "$clock: the port drives [llength $loads] pins, not one root buffer"
+    }
+    return [nodes_below [output_net [[lindex $loads 0] getInst]]]
+}
+
+proc bpm_eco_clock::nodes_below {net} {
+    set nodes {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_stage $inst]} {
+            lappend nodes {*}[nodes_below [output_net $inst]]
+        } elseif {[is_clock_cell $inst]} {
+            lappend nodes $iterm
+        }
+    }
+    return $nodes
+}
+
+# Mean arrival at a node's register clock pins (its SRAM pins if it has no register), at the slowest corner
+proc bpm_eco_clock::node_mean {iterm} {
+    set pins [sinks [output_net [$iterm getInst]]]
+    set registers [lmap pin $pins {if {[lindex $pin 1]} {lindex $pin 0} else continue}]
+    if {![llength $registers]} {
+        set registers [lmap pin $pins {lindex $pin 0}]
+    }
+    if {![llength $registers]} {
+        return ""
+    }
+    set sum 0.0
+    foreach name $registers {
+        set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $registers]}]
+}
+
+proc bpm_eco_clock::register_mean {clock} {
+    variable block
+    set sum 0.0
+    set count 0
+    foreach pin [sinks [$block findNet $clock]] {
+        lassign $pin name register
+        if {!$register} continue
+        set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# Put count clkbuf_16 trims in front of a node's input, beside it
+proc bpm_eco_clock::trim {iterm count} {
+    variable cell
+    variable trims
+    lassign [location $iterm] x y
+    for {set index 0} {$index < $count} {incr index} {
+        incr trims
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [pin_name $iterm]] -location [list $x $y] \
+            -buffer_name eco_trim_$trims -net_name eco_trim_net_$trims
+        [$iterm getNet] setSigType CLOCK
+    }
+}
+
+# Number of trims for a gap: whole stages short of it in a round's first pass, since the round's new
+# long nets are only estimated then, and the nearest number of stages after
+proc bpm_eco_clock::trim_count {gap pass} {
+    variable trim_delay
+    if {$pass == 1} {
+        return [expr {max(0, int(floor($gap / $trim_delay)))}]
+    }
+    return [expr {$gap > $trim_delay / 2 ? int(round($gap / $trim_delay)) : 0}]
+}
+
+# Balance the first nodes of core_clk, then axi_clk against the core_clk register mean, each in up to
+# three passes; refresh is a script that sets the parasitics again after trims go in
+proc bpm_eco_clock::balance {refresh} {
+    variable trims
+    set start $trims
+    set reference ""
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set means [dict create]
+        foreach iterm [first_nodes core_clk] {
+            set mean [node_mean $iterm]
+            if {$mean ne ""} {
+                dict set means [pin_name $iterm] [list $iterm $mean]
+            }
+        }
+        set values [lmap {name entry} $means {lindex $entry 1}]
+        # The latest node of the first pass is the reference and gets no trim: a later pass brings the
+        # others to it, so that a node that one stage took past it does not move the target
+        if {$reference eq ""} {
+            set latest [tcl::mathfunc::max {*}$values]
+            dict for {name entry} $means {
+                if {[lindex $entry 1] == $latest} {
+                    set reference $name
+                }
+            }
+        }
+        set target [lindex [dict get $means $reference] 1]
+        utl::info FLW 1237 [format "core_clk balance pass %d: %d first nodes, register means %.3f to %.3f ns at ss, %s at %.3f ns" \
+                                $pass [dict size $means] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                                $reference $target]
+        set added 0
+        dict for {name entry} $means {
+            lassign $entry iterm mean
+            set count [trim_count [expr {$target - $mean}] $pass]
+            if {$count > 0} {
+                utl::info FLW 1238 [format "%s: %.3f ns early, %d trims" $name [expr {$target - $mean}] $count]
+                trim $iterm $count
+                incr added $count
+            }
+        }
+        if {$added == 0} break
+        uplevel #0 $refresh
+    }
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set gap [expr {[register_mean core_clk] - [register_mean axi_clk]}]
+        utl::info FLW 1237 [format "axi_clk balance pass %d: register mean %.3f ns before the core_clk mean at ss" $pass $gap]
+        set count [trim_count $gap $pass]
+        if {$count == 0} break
+        foreach iterm [first_nodes axi_clk] {
+            trim $iterm $count
+        }
+        uplevel #0 $refresh
+    }
+    utl::info FLW 1239 "clock balance: [expr {$trims - $start}] trims added"
 }

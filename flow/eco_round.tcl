@@ -119,17 +119,28 @@ if {$round > 0} {
     global_route -start_incremental
 
     # Repair the clock nets and upsize slow drivers, on the extracted parasitics
-    # The clock nets are repaired in the first round only. Their new nets have no extracted parasitics
-    # until the round's end, so the round's hold repair misjudges the branches they change: the closure
+    # Long clock nets and slow leaves are repaired in the first round only. Their new nets have no
+    # extracted parasitics until the round's end, so the round's hold repair misjudges the branches
+    # they change: the closure
     # run's rounds 1 and 2, each with clock edits, ended with 119 and 126 hold endpoints (-0.36 and
     # -0.27 ns at tt). A later round then repairs hold with every clock net extracted.
+    # Trims in front of the trees' first nodes follow in every round, as their nets are short and
+    # stand beside their nodes: the first round balances on its estimates, whole stages short of each
+    # gap, and the later ones on the extracted trees.
     source $::env(PROJECT_DIR)/flow/eco_clocks.tcl
     if {$round == 1} {
         bpm_eco_clock::run
     }
+    bpm_eco_clock::balance {
+        estimate_parasitics -placement
+        foreach corner $corners {
+            read_spef -corner $corner $directory/round_${last}_$corner.spef
+        }
+    }
     source $::env(PROJECT_DIR)/flow/eco_upsize.tcl
     bpm_upsize::run round_${round}_upsize_1 $directory
     bpm_upsize::run round_${round}_upsize_2 $directory
+    bpm_upsize::macro_outputs round_${round}_upsize $directory
 
     # Estimate the new nets and read the extracted parasitics again for the rest
     estimate_parasitics -placement

@@ -115,3 +115,32 @@ proc bpm_upsize::run {label directory} {
     utl::info FLW 1223 "$label: [dict size $drivers] drivers over the slew limit, $upsized upsized, $repeated repeated, $short still over $target ns"
     return $upsized
 }
+
+# Buffer each macro output over its capacitance limit at the slow corner
+# repair_design judges these nets on placement estimates: on closure run 3 the second round's repair
+# left u_fir_engine/u_delay_q dout1[16] at 28.89 fF once extracted (limit 27.56). A buf_8 beside the
+# pin takes all its loads, so the macro drives a few um of wire and one input.
+proc bpm_upsize::macro_outputs {label directory} {
+    variable corner
+    set report $directory/${label}_capacitance.rpt
+    report_check_types -max_capacitance -scenes $corner -violators > $report
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set buffered 0
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            utl::warn FLW 1225 "$name is over its capacitance limit and is left to repair_design"
+            continue
+        }
+        set loads [lmap load [[$iterm getNet] getITerms] {if {[$load isInputSignal]} {set load} else continue}]
+        lassign [bpm_eco_clock::location $iterm] x y
+        bpm_eco_clock::repeater $loads $x $y sky130_fd_sc_hd__buf_8 SIGNAL
+        utl::info FLW 1226 "$name: a buf_8 beside the pin takes its [llength $loads] loads"
+        incr buffered
+    }
+    return $buffered
+}
