@@ -127,26 +127,26 @@ if {$round > 0} {
     # Trims in front of the trees' first nodes follow in every round, as their nets are short and
     # stand beside their nodes: the first round balances on its estimates, whole stages short of each
     # gap, and the later ones on the extracted trees.
+    # The balance comes after the upsizing: replace_cell after estimate_parasitics stops with EST-0104
+    # (inconsistent parasitics state): the first start of closure run 4 stopped so in round 1.
     source $::env(PROJECT_DIR)/flow/eco_clocks.tcl
     if {$round == 1} {
         bpm_eco_clock::run
-    }
-    bpm_eco_clock::balance {
-        estimate_parasitics -placement
-        foreach corner $corners {
-            read_spef -corner $corner $directory/round_${last}_$corner.spef
-        }
     }
     source $::env(PROJECT_DIR)/flow/eco_upsize.tcl
     bpm_upsize::run round_${round}_upsize_1 $directory
     bpm_upsize::run round_${round}_upsize_2 $directory
     bpm_upsize::macro_outputs round_${round}_upsize $directory
 
-    # Estimate the new nets and read the extracted parasitics again for the rest
-    estimate_parasitics -placement
-    foreach corner $corners {
-        read_spef -corner $corner $directory/round_${last}_$corner.spef
+    # Estimate the new nets and read the extracted parasitics again for the rest, and balance
+    set refresh {
+        estimate_parasitics -placement
+        foreach corner $corners {
+            read_spef -corner $corner $directory/round_${last}_$corner.spef
+        }
     }
+    uplevel #0 $refresh
+    bpm_eco_clock::balance $refresh
 
     # Repair hold first, on the extracted parasitics
     # Hold misses are a few tens of ps at tt and ff (49 endpoints on route 4), which placement estimates
