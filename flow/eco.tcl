@@ -58,8 +58,21 @@ proc record {line} {
 # A round that stops with an error is recorded as failed and dropped, and the stage hands on the best
 # database so far, so that the finishing stage and the sign-off still run; the sign-off steps then
 # fail on the record.
+# ECO_FIRST_ROUND, when set above 1, continues an earlier run of the stage in the same folder from
+# the round before it, whose database, summary and parasitics must be there; the record says so.
+set first_round [expr {[info exists ::env(ECO_FIRST_ROUND)] ? $::env(ECO_FIRST_ROUND) : 1}]
 set best_database $::env(ECO_INPUT)
-if {[catch {run_round 0 $::env(ECO_INPUT)} best]} {
+if {$first_round > 1} {
+    set previous [expr {$first_round - 1}]
+    set best_database $directory/round_$previous.odb
+    set handle [open $directory/round_$previous.summary]
+    set best [read $handle]
+    close $handle
+    foreach file [list $best_database {*}[glob $directory/round_${previous}_*.spef]] {
+        puts "eco: continuing from [file tail $file]"
+    }
+    record "round $previous: taken from an earlier run of this stage, [misses $best] misses, [negative_slack $best] ns negative slack, [dict get $best router_markers] router markers, [dict get $best antenna_nets] antenna nets"
+} elseif {[catch {run_round 0 $::env(ECO_INPUT)} best]} {
     record "failed round 0: [lindex [split $best \n] 0]"
     set best [dict create setup_endpoints 1 hold_endpoints 0 antenna_nets 0]
     set ::env(ECO_ROUNDS) 0
@@ -70,7 +83,7 @@ if {[catch {run_round 0 $::env(ECO_INPUT)} best]} {
 # Repair while a round gains
 # A round gains when it leaves fewer misses, or as many with less negative slack, and its routing
 # has no marker. The next round starts from the last one that gained.
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && [misses $best] > 0} {incr round} {
+for {set round $first_round} {$round <= $::env(ECO_ROUNDS) && [misses $best] > 0} {incr round} {
     if {[catch {run_round $round $best_database} summary]} {
         record "failed round $round: [lindex [split $summary \n] 0]"
         break

@@ -109,9 +109,94 @@ proc bpm_eco_clock::groups {iterms} {
     return $groups
 }
 
-# Drive each group of a net's loads through a chain of repeaters along an L path from the driver,
-# at most step apart, if the farthest group is at least the shortest distance away; return the
-# number of repeaters
+# Macro outlines in um, as {left bottom right top}
+proc bpm_eco_clock::macro_boxes {} {
+    variable block
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+    return $boxes
+}
+
+# Whether a path of points {x0 y0 x1 y1 ...}, each step upright or level, passes through a macro
+proc bpm_eco_clock::crosses {path boxes} {
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        if {$x0 eq ""} break
+        foreach box $boxes {
+            lassign $box left bottom right top
+            if {min($x0, $x1) < $right && max($x0, $x1) > $left && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc bpm_eco_clock::path_length {path} {
+    set length 0.0
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        if {$x0 eq ""} break
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# Path from a driver to a load group: an L, upright first or level first, that passes through no
+# macro, else the shortest way round one side of a macro that the L crosses, else the upright L
+# Closure run 4's first round put a data net's two repeaters on the bottom and top edges of the
+# delay-line SRAM (the upright L through it), and detailed routing left 15 shorts with the macro on
+# that net.
+proc bpm_eco_clock::path {x0 y0 x1 y1 boxes} {
+    set upright [list $x0 $y0 $x0 $y1 $x1 $y1]
+    foreach candidate [list $upright [list $x0 $y0 $x1 $y0 $x1 $y1]] {
+        if {![crosses $candidate $boxes]} {
+            return $candidate
+        }
+    }
+    set best ""
+    set candidates {}
+    foreach box $boxes {
+        if {![crosses $upright [list $box]] && ![crosses [list $x0 $y0 $x1 $y0 $x1 $y1] [list $box]]} continue
+        lassign $box left bottom right top
+        foreach x [list [expr {$left - 10.0}] [expr {$right + 10.0}]] {
+            lappend candidates [list $x0 $y0 $x $y0 $x $y1 $x1 $y1]
+        }
+        foreach y [list [expr {$bottom - 10.0}] [expr {$top + 10.0}]] {
+            lappend candidates [list $x0 $y0 $x0 $y $x1 $y $x1 $y1]
+        }
+    }
+    foreach candidate $candidates {
+        if {[crosses $candidate $boxes]} continue
+        if {$best eq "" || [path_length $candidate] < [path_length $best]} {
+            set best $candidate
+        }
+    }
+    return [expr {$best eq "" ? $upright : $best}]
+}
+
+# The point at a distance along a path
+proc bpm_eco_clock::point_along {path distance} {
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        if {$x0 eq ""} break
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $step} {
+            if {$step == 0.0} {
+                return [list $x0 $y0]
+            }
+            set fraction [expr {$distance / $step}]
+            return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    return [lrange $path end-1 end]
+}
+
+# Drive each group of a net's loads through a chain of repeaters along a path from the driver
+# (bpm_eco_clock::path), at most step apart, if the farthest group is at least the shortest distance
+# away; return the number of repeaters
 proc bpm_eco_clock::repeat {net cell type {shortest 0.0} {step ""}} {
     if {$step eq ""} {
         set step $bpm_eco_clock::step
@@ -122,15 +207,19 @@ proc bpm_eco_clock::repeat {net cell type {shortest 0.0} {step ""}} {
     }
     lassign [location $driver] x0 y0
     set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set boxes [macro_boxes]
     set chains {}
     set longest 0.0
+    set farthest 0.0
     foreach group [groups $loads] {
         lassign [centre $group] x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set path [path $x0 $y0 $x1 $y1 $boxes]
+        set length [path_length $path]
         set longest [expr {max($longest, $length)}]
-        lappend chains [list $group $x1 $y1 $length]
+        set farthest [expr {max($farthest, abs($x1 - $x0) + abs($y1 - $y0))}]
+        lappend chains [list $group $path $length]
     }
-    if {$longest < $shortest} {
+    if {$farthest < $shortest} {
         return 0
     }
     set count [expr {max($shortest > 0.0 ? 2 : 1, int(ceil($longest / $step)))}]
@@ -141,16 +230,9 @@ proc bpm_eco_clock::repeat {net cell type {shortest 0.0} {step ""}} {
     # repeaters, each under 1 mm away, over all their wire (0.90 to 0.98 ns at ss).
     set first [expr {[llength $chains] > 1 ? 0 : 1}]
     foreach chain $chains {
-        lassign $chain loads x1 y1 length
+        lassign $chain loads path length
         for {set index $count} {$index >= $first} {incr index -1} {
-            set along [expr {$length * $index / $count}]
-            if {$along <= abs($y1 - $y0)} {
-                set x $x0
-                set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
-            } else {
-                set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
-                set y $y1
-            }
+            lassign [point_along $path [expr {$length * $index / $count}]] x y
             set loads [list [repeater $loads $x $y $cell $type]]
         }
     }

@@ -88,6 +88,25 @@ proc destroy_wires {nets} {
     }
 }
 
+# Nets that a detailed router report marks, as database nets
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    if {![file exists $report]} {
+        return {}
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read_file $report]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
 # Fill with the platform's filler cells only
 # The merged LEF also holds sky130_ef_sc_hd__fill_8 and sky130_ef_sc_hd__fakediode_2 as spacers, which
 # have no GDS: the closure run's second round filled with 357,106 and 82,791 of them, and the GDS
@@ -241,6 +260,11 @@ if {$round > 0} {
             dict set touched $name $net
         }
     }
+    # Nets that the last round left with router markers are routed again too
+    foreach net [marker_nets $directory/round_${last}_drc.rpt] {
+        utl::warn FLW 1220 "round $round: [$net getName] had router markers in round $last and is routed again"
+        dict set touched [$net getName] $net
+    }
     set removed [expr {[array size placed] + $added - [llength [$block getInsts]]}]
     utl::info FLW 1213 "round $round: $added cells added, $resized resized, $removed removed, [dict size $touched] nets touched"
 
@@ -303,6 +327,24 @@ if {$round > 0} {
             destroy_wires [signal_nets $inst]
         }
         incr attempt
+    }
+
+    # Route the nets with router markers again, up to twice, from new global routes
+    # On closure run 4's first round the router left 15 shorts with the delay-line SRAM on one data
+    # net whose two repeaters stood on its bottom and top edges, and the stage's rule dropped the round.
+    for {set retry 1} {$retry <= 2} {incr retry} {
+        set marked [marker_nets $drc_report]
+        if {![llength $marked]} break
+        utl::warn FLW 1221 "round $round: routing [llength $marked] nets with router markers again ([join [lmap net $marked {$net getName}] {, }])"
+        if {[catch {
+            global_route -start_incremental
+            destroy_wires $marked
+            global_route -end_incremental
+            detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+        } message]} {
+            utl::warn FLW 1224 "round $round: routing the marked nets again stopped: $message"
+            break
+        }
     }
 
     # Repair the antennas of the rerouted nets, and those that the route stage left, in up to four rounds
