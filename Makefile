@@ -141,7 +141,7 @@ check-views-spoiled:
 # copy of it, 5_route.odb, from which the finishing stage makes 6_final.odb and the GDS. It is redone
 # when that database or its scripts change (dates settled by content). Its record, build/bpm/eco/result,
 # lists each round and any round that failed; the sign-off steps fail on a failed round.
-# Three rounds by default, 35 to 60 minutes each (runs/eco_2.rst): each round's repeaters, trims,
+# Three rounds by default, 30 to 90 minutes each (runs/eco_3.rst): each round's repeaters, trims,
 # upsized drivers and hold buffers are placed on estimates, and only the next round sees them
 # extracted; on closure run 3 the second and last round left 7 slew pins behind its own hold and
 # repeater buffers.

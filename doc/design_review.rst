@@ -196,9 +196,14 @@ not repeat, with the fix and the run that measures it.
        0.64 pF at 1.11 ns of slew (the tree lets a clkbuf_16 drive
        1.5 mm); the ECO's repeaters there took the sign-off mean insertion
        to 4.142 ns, but their uneven use on one trunk put three core_clk
-       port registers over 0.5 ns from the mean (closure run 2). Open.
-     - ``runs/clock_tree_2.rst``, ``runs/release_1.rst``;
-       ``scripts/check_clocks.tcl`` in the sign-off run
+       port registers over 0.5 ns from the mean (closure run 2). The ECO
+       now brings the tree's 14 first nodes to the latest one and axi_clk
+       to the core_clk mean by ``clkbuf_16`` trims in every round
+       (``runs/eco_3.rst``); that balances the port registers and the
+       axi_clk to core_clk paths, and raises the core_clk mean insertion
+       to about 5.8 ns at ss (closure run 4), further over 3.5 ns. Open.
+     - ``runs/clock_tree_2.rst``, ``runs/release_1.rst``,
+       ``runs/eco_3.rst``; ``scripts/check_clocks.tcl`` in the sign-off run
    * - C2
      - The link_clk port registers sat 0.552 ns from their mean (limit
        0.5 ns) and ten clock pins had over 150 ps of slew at tt.
@@ -211,9 +216,12 @@ not repeat, with the fix and the run that measures it.
        placement parasitics, and route 5 had 20 pins at up to 155.25 ps
        behind one leaf; the ECO stage splits such a leaf on the extracted
        parasitics (``flow/eco_clocks.tcl``), and closure run 2 has none
-       over (worst 135.4 ps).
+       over (worst 135.4 ps). Closure run 4 has none over either, but one
+       link_clk port register, ``u_link_monitor/toggle_q``, 0.520 ns from
+       the link_clk mean at ss: the ECO's balance trims core_clk and
+       axi_clk only (``runs/eco_3.rst``). Open.
      - ``runs/clock_tree_2.rst``, ``runs/clock_tree_3.rst``,
-       ``runs/eco_2.rst``; sign-off clocks check
+       ``runs/eco_2.rst``, ``runs/eco_3.rst``; sign-off clocks check
    * - C3
      - The worst setup path (-1.184 ns) was the link FIFO full flag into 64
        storage enables on one buf_4 over a 0.38 pF wire, which no repair
@@ -299,9 +307,12 @@ not repeat, with the fix and the run that measures it.
        with 126 new hold endpoints from its own clock edits. With clock
        edits in the first round only, closure run 3 left one hold
        endpoint (-0.234 ns at tt, axi_clk to core_clk), 7 slew pins and
-       one capacitance pin at sign-off. Open.
-     - ``runs/route_3.rst``, ``runs/eco_1.rst``, ``runs/eco_2.rst``;
-       sign-off timing
+       one capacitance pin at sign-off. With the trees balanced in every
+       round, SRAM outputs buffered and three rounds, closure run 4's ECO
+       left one hold endpoint at ff (-0.007 ns), 7 slew pins at ss and no
+       capacitance pin on its own extraction (``runs/eco_3.rst``). Open.
+     - ``runs/route_3.rst``, ``runs/eco_1.rst``, ``runs/eco_2.rst``,
+       ``runs/eco_3.rst``; sign-off timing
    * - C10
      - CI took about 110 minutes, and global placement 95, because
        ``scan_en`` reached the placer as one net of 11,290 pins.

@@ -388,6 +388,14 @@ the skew is 0.960 ns at ss and 0.610 ns at tt. The other clocks meet both
 targets at every corner. The timing models carry each clock's insertion
 delay, so your timing of the interfaces includes it.
 
+These figures and the views above are release 1.0's. The ECO stage of later
+commits balances the core_clk tree by trims in front of its first nodes
+and brings ``axi_clk`` to the ``core_clk`` mean: on closure run 4
+(``runs/eco_3.rst``) ``scripts/check_clocks.tcl`` gives ``core_clk``
+6.006 ns of insertion and 0.492 ns of skew at ss, ``axi_clk`` 5.725 ns of
+insertion, and ``link_clk`` 0.855 ns of skew. That layout is not signed
+off, and no views of it are released.
+
 Resets
 ------
 

@@ -285,6 +285,27 @@ beside 2.373 mm2 of SRAM.
      - 0 markers in the ECO; 0 antenna nets; 7 slew pins at ss; core_clk
        port registers 0.816 ns from their mean
      -
+   * - closure run 4, first start, the ECO of ``9342857``
+     - ``eco_3.rst``
+     - ECO round 1 stopped (EST-0104 after the balance); run stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - closure run 4, route 5 with the ECO of ``f7da2b7`` (round 1) and
+       ``ed29c89`` (rounds 2 and 3, continued from round 1), ``make signoff``
+     - ``eco_3.rst``
+     - sign-off run
+     - met
+     - 0
+     - -0.007 ff (1 endpoint)
+     -
+     - round 1: 15 markers, dropped, continued; rounds 2 and 3: 0 markers;
+       0 antenna nets; 7 slew pins at ss; core_clk port registers within
+       0.5 ns, link_clk 0.520 ns
+     -
 
 Placement 5 is a whole ``make place`` with the repair hooks as committed
 (``flow/prepare_repair.tcl`` and ``flow/place_repair.tcl``); its first pass,
@@ -294,7 +315,7 @@ gave 2.011 / 2.166 / 9.212 / 3.927 ns at 44.3%.
 ``floorplan.rst`` derives the core, the macro placement and the power grid,
 ``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow
 failing once on a spoiled input. ``place.png`` is the placement of the last
-run and ``layout.png`` the routed layout of closure run 3 (route 5 after its
-two ECO rounds, ``eco_2.rst``), both drawn by
+run and ``layout.png`` the routed layout of closure run 4 (route 5 after its
+three ECO rounds, ``eco_3.rst``), both drawn by
 ``scripts/placement_image.tcl`` (``make placement-image``,
 ``make layout-image``).

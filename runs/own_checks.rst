@@ -41,6 +41,13 @@ measure. Each was run on the design and on a spoiled copy.
        the database written)
      - a record with a ``failed round 1`` line; no record at all
      - fails (exit 1) on each
+   * - the ``signoff`` step of ``scripts/signoff_all.sh``
+     - passes on a stand-in ``signoff`` on ``PATH`` that prints ``SIGNOFF
+       PASS bpm`` and exits 0
+     - the same stand-in printing ``SIGNOFF OPEN bpm (not signed off)`` and
+       exiting 0, as the command did on closure run 4, where the step read
+       pass before this change
+     - fails (counted in the script's failed steps)
    * - ``scripts/check_clocks.tcl`` on back end 1
      - fails at every corner and mode (core_clk skew 1.39 ns at ss)
      - limits loosened to 6 ns and 2 ns, ff corner

@@ -26,7 +26,9 @@ step() {
 
 # The ECO stage's record: every round it ran, and none that failed
 step eco bash -c 'cat build/bpm/eco/result && ! grep -q "^failed" build/bpm/eco/result'
-step signoff signoff run signoff/bpm.toml -j "${ROUTE_CORES:-8}" --out build/signoff/bpm
+# The command exits 0 on SIGNOFF OPEN too (closure run 4), so the step passes only on SIGNOFF PASS
+step signoff bash -c 'signoff run signoff/bpm.toml -j "$1" --out build/signoff/bpm | tee build/signoff/verdict.log
+    [ "${PIPESTATUS[0]}" -eq 0 ] && grep -q "^SIGNOFF PASS" build/signoff/verdict.log' _ "${ROUTE_CORES:-8}"
 step scan-shift bash scripts/scan_shift.sh "$results/6_final.odb"
 step four-state-rtl bash scripts/four_state.sh rtl
 step four-state-netlist bash scripts/four_state.sh "$results/6_final.v"

@@ -12,7 +12,7 @@ of which stop and restart while the core runs.
 
 ![routed layout](runs/layout.png)
 
-The picture is route 5 after closure run 3's two ECO rounds.
+The picture is route 5 after closure run 4's three ECO rounds.
 
 **Status: not signed off.** `make signoff` builds `bpm` to GDS, runs the
 ECO stage, the sign-off command in both modes at three corners, and then
@@ -26,7 +26,7 @@ are open. `signoff/pending` lists every open item with its figure. The
 table gives the release run's figures (runs/README.rst has each run).
 
 | target | limit | measured | run |
-|---|---|---|---|
+|---|---|---|---|---|
 | turn interval (throughput run) | at most 66 core cycles | 66 | release run |
 | turn-closing sample to link word | at most 170 core cycles | 140 | release run |
 | bench runs, RTL and final netlist | all pass | 16 of 16 items; gatesim 20 of 20 | release run |
@@ -39,12 +39,12 @@ table gives the release run's figures (runs/README.rst has each run).
 | hold, every corner | 0 | -0.082 ns ss (6 endpoints), -0.127 ns tt (8), -0.102 ns ff (12), all `u_cordic/tag_q` | release run |
 | recovery, removal, both modes | 0 | met | release run |
 | slew 0.75 ns, capacitance | no pin over | 346 pins over slew at ss (none at tt, ff); 10, 7 and 2 SRAM `dout1` pins over 27.56 fF | release run |
-| clock slew at tt | 150 ps | 20 of 11,290 clock pins over, worst 155.25 ps | release run |
+| clock slew at tt | 150 ps | 20 of 11,290 clock pins over, worst 155.25 ps | release run | none over |
 | clock skew / insertion, ss | 0.6 ns / 3.5 ns | core_clk 0.752 / 4.232 (with axi_clk 0.960 skew); axi_clk 0.090 / 3.362, adc_clk 0.452 / 3.245, link_clk 0.251 / 3.009; every clock meets both at tt and ff, but core_clk with axi_clk has 0.610 of skew at tt | `scripts/check_clocks.tcl`, release run |
 | static IR drop | 3% per rail | pass (fed at the 80 met5 pin shapes) | release run |
 | power at the workload | | 162.22 mW | release run |
 | routing markers, opens, shorts | 0 | pass | release run |
-| antenna nets | 0 | 97 | release run |
+| antenna nets | 0 | 97 | release run | 0 |
 | DRC, LVS | clean | pass (SRAMs black boxes, density not checked) | release run |
 | scan shift, every chain, final layout | passes | passes | `scripts/scan_shift.sh`, release run |
 | no unknown control output after reset | RTL and routed netlist | RTL passes; final netlist fails: 10 unknowns in 5,185 checks (`scan_out[4]` while the sine table loads, low bits of six link words; causes in runs/four_state_1.rst) | `scripts/four_state.sh`, release run |
@@ -79,26 +79,48 @@ first round only) then ran `make signoff` from the same start. Its
 finishing stage wrote the GDS, and the table gives what its sign-off
 command had reported when this was written (lvs and routing passed); its
 drc check was still running, and the run was stopped before the project's
-own checks, of which only the four-state run was made, by hand.
+own checks, of which only the four-state run was made, by hand. Closure
+run 4's column is its sign-off command's (`SIGNOFF OPEN`: 25 passed; open:
+slack, clocks, electrical, record; drc and lvs pass).
 
-| target | route 5 (release run) | closure run 2 | closure run 3 |
-|---|---|---|---|
-| antenna nets | 97 | 0 | 0 |
-| hold, ss / tt / ff | -0.082 / -0.127 / -0.102 ns | -0.097 / -0.270 / -0.225 ns (1, 73 and 126 endpoints) | -0.039 / -0.234 / -0.213 ns (1, 1 and 2 endpoints) |
-| setup, ss | +1.208 ns | +0.907 ns | met |
-| pins over slew at ss | 346 | 13 | 7 |
-| pins over capacitance, ss / tt / ff | 10 / 7 / 2 | 1 / 1 / 0 | 1 / 1 / 0 |
-| clock slew at tt | 20 pins over 150 ps | none over (worst 135.4 ps) | none over |
-| core_clk port registers from their mean at ss | within 0.5 ns | 1.072 ns (3 of 8 over) | 0.816 ns (3 of 8 over) |
-| four-state, final netlist | FAIL, 10 unknowns (script of the release) | not run | PASS, 0 unknowns in 5,192 checks (`scripts/four_state.sh` run on its netlist beside the sign-off) |
+| target | route 5 (release run) | closure run 2 | closure run 3 | closure run 4 |
+|---|---|---|---|---|
+| antenna nets | 97 | 0 | 0 | 0 |
+| hold, ss / tt / ff | -0.082 / -0.127 / -0.102 ns | -0.097 / -0.270 / -0.225 ns (1, 73 and 126 endpoints) | -0.039 / -0.234 / -0.213 ns (1, 1 and 2 endpoints) | met / met / -0.007 ns (1 endpoint, `u_cordic/tag_q[8][4]` to `[9][4]`) |
+| setup, ss | +1.208 ns | +0.907 ns | met | met |
+| pins over slew at ss | 346 | 13 | 7 | 7 (2 at tt, 1 at ff; worst 2.454 ns at a history writer repeater's input) |
+| pins over capacitance, ss / tt / ff | 10 / 7 / 2 | 1 / 1 / 0 | 1 / 1 / 0 | 0 / 0 / 0 |
+| clock slew at tt | 20 pins over 150 ps | none over (worst 135.4 ps) | none over | none over |
+| core_clk port registers from their mean at ss | within 0.5 ns | 1.072 ns (3 of 8 over) | 0.816 ns (3 of 8 over) | within 0.5 ns; but link_clk 0.520 ns (1 of 73 over, `u_link_monitor/toggle_q`) |
+| clock skew / insertion at ss (`scripts/check_clocks.tcl`) | core_clk 0.752 / 4.232 ns, core_clk with axi_clk 0.960 skew, link_clk 0.251 / 3.009 | not run | not run | core_clk 0.492 / 6.006 ns, core_clk with axi_clk 0.492 skew, axi_clk insertion 5.725, link_clk 0.855 / 3.302; tt and ff meet both (run by hand on its final database) |
+| four-state, final netlist | FAIL, 10 unknowns (script of the release) | not run | PASS, 0 unknowns in 5,192 checks (`scripts/four_state.sh` run on its netlist beside the sign-off) | PASS, 0 unknowns in 5,192 checks (run by hand on its netlist beside the sign-off) |
 
-The port register skew comes from the ECO's own clock repeaters: core_clk
+The port register skew came from the ECO's own clock repeaters: core_clk
 trunk 2 took three on the way to each of its groups, and no sibling branch
-was delayed to match. Closure run 2's hold misses came from clock edits that
-its hold repair could not yet see; with them in the first round only, one
-axi_clk to core_clk endpoint is left. Balancing the trunks, that endpoint,
-a hold buffer's slew and one SRAM output's capacitance are open. Route 5's
-netlist passes the changed four-state check (0 unknowns in 5,192 checks).
+was delayed to match; the same repeaters left axi_clk 1.2 ns before the
+core_clk mean, which was closure run 3's hold endpoint. Closure run 2's
+hold misses came from clock edits that its hold repair could not yet see.
+
+Closure run 4 (runs/eco_3.rst) balances the trees in every ECO round:
+`clkbuf_16` trims bring core_clk's 14 first nodes to the latest one and
+axi_clk to the core_clk register mean; SRAM outputs over their capacitance
+get a buffer beside the pin, and the stage runs three rounds. Its first
+round (commit `f7da2b7`, `make signoff` from route 5) left 15 router
+markers on one data net whose repeaters stood on both sides of the
+delay-line SRAM, and the stage's rule dropped it; commit `ed29c89` routes
+repeater chains round macros and routes marked nets again, and rounds 2
+and 3 were run on it from round 1's database (`ECO_FIRST_ROUND=2`), then
+`make signoff`. So this column is not one clean `make signoff` of any
+single commit; that run has not been made. The balance costs insertion:
+core_clk's insertion is 6.006 ns at ss, against 4.232 ns on route 5, while
+its skew falls from 0.752 to 0.492 ns and meets 0.6 ns.
+Left open by its sign-off command: 7 slew pins at ss, on repeater nets in
+the channel between the delay-line SRAM and the history SRAMs (worst
+2.454 ns) and one root repeater of core_clk (0.78 ns); one hold endpoint
+at ff (-0.007 ns); and one link_clk port register 0.520 ns from the
+link_clk mean at ss (limit 0.5 ns), a tree that the balance does not
+trim, whose skew the round 1 repeaters on its trunk took from 0.251 to
+0.855 ns at ss.
 
 ## Release 1.0
 
@@ -186,15 +208,16 @@ ci-check-floorplan`). CI's global placement is not timing-driven
 (`GPL_TIMING_DRIVEN=0`), which takes it from 47 minutes to 6; its placement
 differs from the one that `make place` builds and signs off, and serves only
 the floorplan, scan and early checks. Each step prints its time. On clean
-clones with an empty HOME the whole run took 30, 37 and 33 minutes, each
-time beside an 8- or 12-thread routing, ECO or sign-off run (place 24
-minutes of the first; the third on commit `1cb1bc1`, 7 of 7 steps passed). CI leaves out the clock tree, routing
+clones with an empty HOME the whole run took 30, 37, 33 and 47 minutes,
+each time beside an 8- or 12-thread routing, ECO or sign-off run (place 24
+minutes of the first; the third on commit `1cb1bc1` and the fourth on
+commit `9342857`, 7 of 7 steps passed each time). CI leaves out the clock tree, routing
 and the whole sign-off, which `make signoff` runs.
 
 | make target | what it does |
 |---|---|
 | `place`, `cts`, `grt`, `route`, `final` | the flow to each stage (4 threads to placement and the tree, `ROUTE_CORES` = 12 after); `final` runs after `eco` |
-| `eco` | the ECO stage on the routed database (`flow/eco.tcl`, one round by default), record in `build/bpm/eco/result` |
+| `eco` | the ECO stage on the routed database (`flow/eco.tcl`, three rounds by default; `flow/eco.tcl` run by hand with `ECO_FIRST_ROUND` in its environment continues an earlier run from a round's database), record in `build/bpm/eco/result` |
 | `signoff` | `final`, then `scripts/signoff_all.sh`: the ECO record, the sign-off command and every own check |
 | `bench`, `four-state`, `check-sram-drivers`, `scan-shift`, `check-clocks`, `check-floorplan` | single checks |
 | `handoff`, `check-views-spoiled` | hand-off views in `build/bpm/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC), read back by `scripts/check_views.py`; the second requires the check to fail on a spoiled copy |
