@@ -316,3 +316,11 @@ their mean. Next: trim link_clk's taps as core_clk's first nodes are, find
 why the channel nets above the delay-line SRAM come out at 1 to 2.5 ns
 (their routes were not read), give the root repeater's 0.78 ns input a
 stronger stage, and the ``u_cordic/tag_q`` hold endpoint at ff.
+
+The project's own checks in the same ``make signoff`` (``scripts/signoff_all.sh``
+of ``ed29c89``, whose sign-off step still read pass on the OPEN verdict):
+scan shift (393 s), four-state on the RTL and on the final netlist
+(362 s), the stop runs on the final netlist (605 s), the SRAM driver check
+and the floorplan check passed; the clock targets failed as above; the
+hand-off views and ``scripts/check_views.py`` were still running when this
+record was written, and are not read here.

@@ -81,7 +81,11 @@ command had reported when this was written (lvs and routing passed); its
 drc check was still running, and the run was stopped before the project's
 own checks, of which only the four-state run was made, by hand. Closure
 run 4's column is its sign-off command's (`SIGNOFF OPEN`: 25 passed; open:
-slack, clocks, electrical, record; drc and lvs pass).
+slack, clocks, electrical, record; drc and lvs pass). Of its own checks,
+scan shift, four-state on the RTL and on the final netlist, the stop runs,
+the SRAM driver check and the floorplan check passed, the clock targets
+failed (insertion, link_clk skew), and the hand-off views and their check
+were still running when this was written.
 
 | target | route 5 (release run) | closure run 2 | closure run 3 | closure run 4 |
 |---|---|---|---|---|
