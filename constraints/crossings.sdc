@@ -19,6 +19,7 @@ foreach {synchronizer clock} {
     u_axi_reset axi_clk
     u_adc_reset adc_clk
     u_adc_flush_reset core_clk
+    u_adc_monitor_reset adc_clk
     u_link_reset link_clk
     u_link_fifo_reset link_clk
 } {

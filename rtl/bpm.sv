@@ -57,6 +57,7 @@ module bpm #(
     logic axi_rst_n;
     logic adc_rst_n;
     logic adc_flush_rst_n;
+    logic adc_monitor_rst_n;
     logic link_rst_n;
     logic link_fifo_rst_n;
 
@@ -96,6 +97,15 @@ module bpm #(
         .rst_n     (adc_flush_rst_n)
     );
 
+    // The adc clock monitor's toggle is cleared by the chip reset alone
+    reset_sync u_adc_monitor_reset (
+        .clk       (adc_clk),
+        .arst_n    (rst_n),
+        .test_mode (test_mode),
+        .test_rst_n(rst_n),
+        .rst_n     (adc_monitor_rst_n)
+    );
+
     reset_sync u_link_reset (
         .clk       (link_clk),
         .arst_n    (link_source_n),
@@ -128,16 +138,17 @@ module bpm #(
 
     clock_monitor u_adc_monitor (
         .mon_clk  (adc_clk),
-        .mon_rst_n(adc_rst_n),
+        .mon_rst_n(adc_monitor_rst_n),
         .clk      (core_clk),
         .rst_n    (core_rst_n),
         .running  (adc_running),
         .stop     (adc_stop)
     );
 
+    // The link clock monitor's toggle is cleared by the chip reset alone, through the link FIFO's reset
     clock_monitor u_link_monitor (
         .mon_clk  (link_clk),
-        .mon_rst_n(link_rst_n),
+        .mon_rst_n(link_fifo_rst_n),
         .clk      (core_clk),
         .rst_n    (core_rst_n),
         .running  (link_running),
@@ -414,6 +425,9 @@ module bpm #(
     logic [1:0]  cal_channel;
     logic [23:0] cal_gained_pilot;
     logic        cal_settling;
+    logic        cal_on;
+    logic [23:0] cal_pilot_ref;
+    logic [3:0]  cal_shift_turn;
     logic        result_valid;
     logic [19:0] result_turn;
     logic        result_settling;
@@ -435,6 +449,8 @@ module bpm #(
         .in_tag           (amplitude_tag),
         .gains            (gains),
         .cal_enable       (cal_enable),
+        .pilot_ref        (pilot_ref),
+        .cal_shift        (cal_shift),
         .poly_x_coef      (poly_x_coef),
         .poly_y_coef      (poly_y_coef),
         .poly_take        (poly_coef_take),
@@ -443,6 +459,9 @@ module bpm #(
         .cal_channel      (cal_channel),
         .cal_gained_pilot (cal_gained_pilot),
         .cal_settling     (cal_settling),
+        .cal_on           (cal_on),
+        .cal_pilot_ref    (cal_pilot_ref),
+        .cal_shift_turn   (cal_shift_turn),
         .out_valid        (result_valid),
         .out_turn         (result_turn),
         .out_settling     (result_settling),
@@ -457,9 +476,9 @@ module bpm #(
     cal_loop u_cal_loop (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
-        .enable       (cal_enable),
-        .pilot_ref    (pilot_ref),
-        .shift        (cal_shift),
+        .enable       (cal_on),
+        .pilot_ref    (cal_pilot_ref),
+        .shift        (cal_shift_turn),
         .in_valid     (cal_valid),
         .in_channel   (cal_channel),
         .in_gained    (cal_gained_pilot),
@@ -514,7 +533,6 @@ module bpm #(
         .in_word          ({result_turn, result_settling, result_div_sat, result_poly_sat,
                             result_cal_on, result_x, result_y}),
         .soft_reset       (link_soft_reset),
-        .link_running     (link_running),
         .link_hold        (link_hold),
         .link_out_of_reset(link_out_of_reset),
         .dropped          (link_dropped),

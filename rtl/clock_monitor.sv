@@ -18,7 +18,8 @@ module clock_monitor (
     logic [2:0] idle_q;
     logic stop_q;
 
-    // Toggle on every monitored edge
+    // Toggle on every monitored edge; mon_rst_n comes from the chip reset alone, so the soft resets
+    // never stop the toggle while the monitored clock runs
     always_ff @(posedge mon_clk or negedge mon_rst_n) begin
         if (!mon_rst_n) begin
             toggle_q <= 1'b0;

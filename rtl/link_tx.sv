@@ -5,7 +5,6 @@ module link_tx (
     input  logic        in_valid,
     input  logic [63:0] in_word,
     input  logic        soft_reset,
-    input  logic        link_running,
     output logic        link_hold,
     output logic        link_out_of_reset,
     output logic [31:0] dropped,
@@ -57,29 +56,37 @@ module link_tx (
     logic [1:0]  settle_count_q;
     logic        halt_q;
     logic        hold_q;
+    logic        request_q;
     logic        halted;
     logic        settled;
 
     assign settled = hold_state_q == HOLD_SETTLE && settle_count_q == SETTLE_LAST;
 
-    // Hold the link side in reset only once it has stopped offering, or its clock has stopped,
-    // so the asynchronous reset never meets a delivery edge
+    // Hold the link side in reset only once it reports the halt, so the asynchronous reset never meets an
+    // offer or a read while link_clk can run. With link_clk stopped the sequence waits for its restart: the
+    // word on offer stays until the halt withdraws it at a link_clk edge. A new request waits until the
+    // previous halt report has dropped, so a stale report never stands for the new one, and is kept
+    // until then.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_state_q <= HOLD_IDLE;
             settle_count_q <= 2'd0;
             halt_q <= 1'b0;
             hold_q <= 1'b0;
+            request_q <= 1'b0;
         end else begin
             case (hold_state_q)
                 HOLD_IDLE: begin
-                    if (soft_reset) begin
+                    if ((soft_reset || request_q) && !halted) begin
                         halt_q <= 1'b1;
+                        request_q <= 1'b0;
                         hold_state_q <= HOLD_HALT;
+                    end else if (soft_reset) begin
+                        request_q <= 1'b1;
                     end
                 end
                 HOLD_HALT: begin
-                    if (halted || !link_running) begin
+                    if (halted) begin
                         hold_q <= 1'b1;
                         settle_count_q <= 2'd0;
                         hold_state_q <= HOLD_SETTLE;

@@ -9,6 +9,8 @@ module position #(
     input  logic [TAG_WIDTH-1:0] in_tag,
     input  logic [71:0]          gains,
     input  logic                 cal_enable,
+    input  logic [23:0]          pilot_ref,
+    input  logic [3:0]           cal_shift,
     input  logic [71:0]          poly_x_coef,
     input  logic [71:0]          poly_y_coef,
     output logic                 poly_take,
@@ -17,6 +19,9 @@ module position #(
     output logic [1:0]           cal_channel,
     output logic [23:0]          cal_gained_pilot,
     output logic                 cal_settling,
+    output logic                 cal_on,
+    output logic [23:0]          cal_pilot_ref,
+    output logic [3:0]           cal_shift_turn,
     output logic                 out_valid,
     output logic [19:0]          out_turn,
     output logic                 out_settling,
@@ -69,11 +74,14 @@ module position #(
     assign poly_take = take_q;
     assign boundary_turn = boundary_turn_q;
 
-    // Hold the gains, polynomials and calibration flag of the turn
+    // Hold the gains, polynomials and calibration settings of the turn, so that its gain update uses
+    // one enable, one reference and one shift for all four channels
     logic [71:0] turn_gains_q;
     logic [71:0] turn_poly_x_q;
     logic [71:0] turn_poly_y_q;
     logic        turn_cal_on_q;
+    logic [23:0] turn_pilot_ref_q;
+    logic [3:0]  turn_cal_shift_q;
 
     always_ff @(posedge clk) begin
         if (settings_load_q) begin
@@ -81,6 +89,8 @@ module position #(
             turn_poly_x_q <= poly_x_coef;
             turn_poly_y_q <= poly_y_coef;
             turn_cal_on_q <= cal_enable;
+            turn_pilot_ref_q <= pilot_ref;
+            turn_cal_shift_q <= cal_shift;
         end
     end
 
@@ -101,6 +111,8 @@ module position #(
     logic [19:0] work_turn_q;
     logic        work_settling_q;
     logic        work_cal_on_q;
+    logic [23:0] work_pilot_ref_q;
+    logic [3:0]  work_cal_shift_q;
     logic        issue_active_q;
     logic [2:0]  issue_index_q;
 
@@ -131,6 +143,8 @@ module position #(
             work_turn_q <= in_turn;
             work_settling_q <= in_settling;
             work_cal_on_q <= turn_cal_on_q;
+            work_pilot_ref_q <= turn_pilot_ref_q;
+            work_cal_shift_q <= turn_cal_shift_q;
         end else if (issue_active_q) begin
             for (int i = 0; i < 7; i++) begin
                 work_amplitude_q[i] <= work_amplitude_q[i+1];
@@ -216,6 +230,9 @@ module position #(
     assign cal_channel = cal_channel_q;
     assign cal_gained_pilot = cal_gained_q;
     assign cal_settling = work_settling_q;
+    assign cal_on = work_cal_on_q;
+    assign cal_pilot_ref = work_pilot_ref_q;
+    assign cal_shift_turn = work_cal_shift_q;
 
     // Add the pairs of buttons
     logic        pairs_valid_q;
