@@ -465,20 +465,20 @@ turns were lost. The words after a stop look as follows.
 #. The turn that the stop cuts is unclean. Where the restart brings the
    next marker in at the wrong sample count, the turn after it is unclean
    too, or one half is dropped.
-#. After the last unclean turn, six more turns are settling. Each stop in
-   the runs below gave 7 or 8 words in a row with the settling bit set
-   (bit 43 of the link word, bit 31 of ``HIST_Y``, and ``STATUS`` bit 5 for
-   the newest turn).
+#. After the last unclean turn six more turns are settling, so a stop
+   gives at least seven words in a row with the settling bit set (bit 43
+   of the link word, bit 31 of ``HIST_Y``, and ``STATUS`` bit 5 for the
+   newest turn), and more where the restart also leaves the following
+   turns unclean.
 #. The first word without the settling bit is the first turn whose CIC and
-   FIR windows hold only samples taken after the restart. It closes 7 to 9
-   ring turns after the restart and reaches the link 8.5 to 10 us after
-   it, unless the link holds it off. From this turn on, x and y equal the
-   reference model's.
+   FIR windows hold only samples taken after the restart. From this turn
+   on, x and y equal the reference model's.
 
-The x and y of a settling turn are not specified, and you must not use
-them. Calibration skips settling turns, so the gains keep the values of
-the last clear turn before the stop until the first clear turn after it,
-and ``GAIN_A`` to ``GAIN_D`` read those values throughout.
+The x and y of a settling turn come from windows that still hold samples
+from before the stop or a reset, so you must not use them. Calibration
+skips settling turns, so the gains keep the values of the last clear turn
+before the stop until the first clear turn after it, and ``GAIN_A`` to
+``GAIN_D`` read those values throughout.
 
 The raw pass-through has no memory of a stop. It carries whatever
 ``raw_in`` holds at each ``adc_clk`` edge, two edges late, and its valid

@@ -144,8 +144,9 @@ Registers
      - RO
      -
      - bit 0 adc_clk running, bit 1 link_clk running, bit 2 adc domain in
-       reset, bit 3 link domain in reset, bit 4 history frozen, bit 5 the
-       last turn was settling
+       reset, bit 3 link domain in reset, bit 4 history frozen
+       (``HIST_FREEZE`` set and no record write under way), bit 5 the last
+       turn was settling
    * - 0x0010
      - ``NCO_STEP``
      - RW
@@ -165,17 +166,18 @@ Registers
      - ``TURN``
      - RO
      - 0
-     - bits 19:0, number of the next turn
+     - bits 19:0, number that the next paired turn gets; it rises when the
+       sequencer starts a paired turn, before the turn's word leaves
    * - 0x0020
      - ``LINK_DROPPED``
      - RO
      - 0
-     - turn words not delivered
+     - bits 31:0, turn words not delivered
    * - 0x0024
      - ``GAPS``
      - RO
      - 0
-     - dropped half-turn entries plus unclean turns
+     - bits 31:0, dropped half-turn entries plus unclean turns
    * - 0x0028
      - ``HIST_LAST``
      - RO
@@ -238,9 +240,11 @@ Registers
      - 512 words: flags as in the link word (settling, division,
        polynomial, calibration) in 31:28, turn bits 7:0 in 27:20, y in 19:0
 
-Signed fields are read sign-extended to 32 bits. Coefficient reads return
+Bits that the table does not name read 0 and ignore writes, except that
+signed fields are read sign-extended to 32 bits. Coefficient reads return
 the pending set. A ``GAIN`` read returns the gain that calibration holds
-now, which the next turn boundary takes.
+now, which the next turn boundary takes. A ``GAIN`` write sets the
+channel's integrator to the value times ``2**16``, clearing its fraction.
 
 Writes with some byte strobes low change only the strobed bytes.
 
@@ -278,7 +282,9 @@ Coefficient or gain write against the turn boundary
    is taken at the next position boundary, like a calibration update.
 
 Soft reset in the middle of a transfer
-   An adc reset during a turn discards its half-turn entries and counts
-   them as gaps. A link reset while a word is offered withdraws it, counts
-   it and the queued words as dropped, and the link offers nothing until
-   the reset is cleared. AXI transfers are not affected by either.
+   An adc reset during a turn discards its half-turn entries. Only a half
+   that the sequencer holds counts as a gap. An entry still in the adc
+   pipeline or in the FIFO is discarded uncounted. A link reset while a
+   word is offered withdraws it, counts it and the queued words as dropped,
+   and the link offers nothing until the reset is cleared. AXI transfers
+   are not affected by either.

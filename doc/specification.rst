@@ -59,7 +59,9 @@ All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
 (floor division by a power of two). ``sat_n(v)`` clamps ``v`` to the range
 of an ``n``-bit signed word, ``usat_n(v)`` to ``0 .. 2**n - 1``. The
 reference model computes exactly these values, sample by sample, so the RTL
-and the model agree bit for bit on every turn, settling or not.
+and the model agree bit for bit on every turn, settling or not, except the
+settling turns after a core reset, whose FIR window holds delay-line words
+from before it.
 
 Turn counting
 ~~~~~~~~~~~~~
@@ -140,7 +142,8 @@ Turn sequencer
 The sequencer pairs a half-0 entry with the half-1 entry that follows it.
 A half-1 entry with no half 0 before it is dropped, and so is a half 0
 followed by another half 0. Every dropped entry counts as one gap. A FIFO
-flush (adc reset) also clears the held half.
+flush (adc reset) also clears the held half, which counts as one gap.
+Entries that the flush empties from the FIFO are not counted.
 
 A paired turn is *clean* when both entries are clean. The sequencer keeps
 the number of consecutive clean turns, which is cleared by every unclean
@@ -354,16 +357,18 @@ Words from turns that end while it is set are counted as dropped.
 Clock stop and restart
 ----------------------
 
-When ``adc_clk`` stops, the adc domain freezes. Turns that were cut, or
-whose entries are written after the stop, are unclean or dropped, and the
-next seven turns settle. Gains are held, because calibration skips
-settling turns. x and y equal the reference model's from the first turn
-that is not settling, which is the first whose window follows the restart.
+When ``adc_clk`` stops, the adc domain freezes. Turns whose half-turn
+windows the stop interrupts (section Half-turn entries) are unclean or
+dropped, and the next seven turns settle. Gains are held, because
+calibration skips settling turns. x and y equal the reference model's from
+the first turn that is not settling, which is the first whose window
+follows the restart.
 
 When ``link_clk`` stops, words queue in the 8-word link FIFO until it is
 full, and later words are counted as dropped. When it restarts the queued
 words are delivered in order. ``STATUS`` shows whether each clock is
-running.
+running. Its bit for a clock reads 0 once the core has seen no edge of that
+clock for six ``core_clk`` cycles.
 
 The host may write the sine table and ``NCO_STEP`` only while the adc domain
 is in reset, as seen through a synchronizer, so the NCO never reads a word

@@ -173,9 +173,9 @@ a flip-flop without reset). Each was seen to fail on a spoiled input
 ## Outline and RTL freeze
 
 The die is 3,513.24 by 2,204.16 um and the core 3,493.24 by 2,184.16 um
-(10 um margin), sized so that the placed cells with taps fill 45% of the
-core outside the SRAMs (runs/floorplan.rst); from the freeze on, this
-outline is a sign-off goal.
+(10 um margin), sized so that the placed cells, taps and SRAMs together
+fill 45% of the core (runs/floorplan.rst); from the freeze on, this outline
+is a sign-off goal.
 
 The RTL is frozen at commit `7ca38f4` ("Drive every SRAM input from
 flip-flops without reset"). On it, `signoff --only coverage` gives 99.57%
