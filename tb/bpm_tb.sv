@@ -309,6 +309,7 @@ module bpm_tb;
             // the first edge rather than when rst_n falls.
             if (link_clock_started)
                 check_link();
+            check_valid_fall();
             link_clk = 1'b1;
             link_clock_started = 1'b1;
             link_edge_time = $realtime;
@@ -660,6 +661,24 @@ module bpm_tb;
             link_pending = 1'b1;
             link_pending_word = link_word;
         end
+    endfunction
+
+    // Time of the last fall of link_valid outside rst_n
+    real link_valid_fall_time = -1.0;
+
+    always @(negedge link_valid) begin
+        if (rst_n === 1'b1 && link_clock_started)
+            link_valid_fall_time = $realtime;
+    end
+
+    // Check the fall against the next link_clk edge
+    // link_valid is a link_clk register, so it may fall only at an edge, a whole period before the next one.
+    // A fall between edges comes from the asynchronous link reset, which the halt must always precede.
+    function automatic void check_valid_fall();
+        if (link_valid_fall_time >= 0.0 && $realtime - link_valid_fall_time < link_period - 0.01)
+            fail($sformatf("link_valid fell at %0.3f ns, %0.3f ns before the next link_clk edge and not at an edge",
+                           link_valid_fall_time, $realtime - link_valid_fall_time));
+        link_valid_fall_time = -1.0;
     endfunction
 
     function automatic void new_offer(input logic [63:0] word, input real moment);
@@ -1231,6 +1250,27 @@ module bpm_tb;
         end
     endtask
 
+    // Hold a soft reset for 1.5 us and read STATUS 1 us after setting it
+    // Only rst_n clears the clock monitors, so both running bits must stay set with both clocks running.
+    task automatic long_soft_reset(input logic [31:0] bits, input string name, output real pulse);
+        logic [31:0] status;
+        fork
+            soft_reset_pulse(bits, 1500.0, pulse);
+            begin
+                wait ((control_value & bits) == bits);
+                wait_until(write_issue_time + 1000.0);
+                read_register(ADDR_STATUS, status);
+                $display("resets: STATUS %h 1 us into %s with adc_clk and link_clk running", status, name);
+                if (status[1:0] !== 2'b11)
+                    fail($sformatf("STATUS %h 1 us into %s: adc_clk or link_clk shown stopped while running", status,
+                                   name));
+                if (((bits & CONTROL_ADC_RESET) != 0 && status[2] !== 1'b1)
+                    || ((bits & CONTROL_LINK_RESET) != 0 && status[3] !== 1'b1))
+                    fail($sformatf("STATUS %h 1 us into %s: domain not shown in reset", status, name));
+            end
+        join
+    endtask
+
     // Stop link_clk
     task automatic stop_link(input real length);
         link_stop_high = random_next() % 2 == 1;
@@ -1712,7 +1752,11 @@ module bpm_tb;
                 compare_on = 1'b0;
                 latency_on = 1'b0;
             end
-            soft_reset_pulse(CONTROL_ADC_RESET, 4.0 * adc_period, pulse);
+            if (point == points - 1) begin
+                long_soft_reset(CONTROL_ADC_RESET, "ADC_RESET", pulse);
+            end else begin
+                soft_reset_pulse(CONTROL_ADC_RESET, 4.0 * adc_period, pulse);
+            end
             $display("resets: adc reset %0d set %0.1f core cycles from the entry write edge, held %0.1f ns", point,
                      (pulse_set_time - target) / core_period + real'(point) - 2.0, pulse);
             adc_release[adc_release_count] = write_done_time;
@@ -1722,6 +1766,8 @@ module bpm_tb;
             if (gaps_after <= gaps_before)
                 fail($sformatf("GAPS %0d after an adc reset, %0d before", gaps_after, gaps_before));
         end
+        if (adc_release_count < points)
+            fail($sformatf("ring ended after %0d of %0d adc resets", adc_release_count, points));
     endtask
 
     // Model turn by offer time
@@ -1867,6 +1913,8 @@ module bpm_tb;
     endtask
 
     task automatic test_resets();
+        real moment;
+        real pulse;
         start_chip();
         build_register_list();
 
@@ -1888,7 +1936,14 @@ module bpm_tb;
         ring_busy = 1'b1;
         fork
             play_ring(1'b1);
-            link_reset_sweep(13);
+            begin
+                link_reset_sweep(13);
+                if (!ring_busy)
+                    fail("ring ended before the long link reset");
+                moment = $realtime;
+                long_soft_reset(CONTROL_LINK_RESET, "LINK_RESET", pulse);
+                link_floor = produced_by(moment);
+            end
         join
         finish_play(1'b0);
         ring_stop_at = MAX_RING;
@@ -1906,7 +1961,7 @@ module bpm_tb;
         ring_busy = 1'b1;
         fork
             play_ring(1'b1);
-            adc_reset_sweep(11);
+            adc_reset_sweep(12);
         join
         finish_play(1'b0);
         check_after_adc_resets();
@@ -2497,12 +2552,98 @@ module bpm_tb;
         link_ready_mode = 2;
     endtask
 
+    // Link resets written as link_clk restarts
+    // The halt request follows the write's acceptance by two core_clk cycles, and the link side withdraws the
+    // offer on its third edge after the request, so the words taken on the restart edges before then are
+    // delivered.
+    task automatic restart_link_resets(input int points);
+        logic [31:0] status;
+        real offset;
+        real accept_time;
+        real restart_time;
+        real first_edge;
+        int old_delivered;
+        int allowed;
+        int tries;
+        string level;
+        wait (delivered >= 10 || !ring_busy);
+        for (int point = 0; point < points && ring_busy; point++) begin
+            offset = 1.0 + 1.3 * real'(point) / real'(points - 1);
+
+            // Hold a word on offer and stop link_clk high or low
+            link_ready_force_low = 1'b1;
+            wait (link_pending || !ring_busy);
+            link_stop_high = point % 2 == 1;
+            link_stop_request = 1'b1;
+            wait (link_stopped);
+            link_stops++;
+            #(random_real(300.0, 2500.0));
+            read_register(ADDR_STATUS, status);
+            if (status[1] !== 1'b0)
+                fail($sformatf("STATUS %h with link_clk stopped for over 300 ns", status));
+
+            // Raise link_ready, write LINK_RESET and restart link_clk just after the write is accepted
+            link_ready_force_low = 1'b0;
+            link_ready = 1'b1;
+            link_withdraw_ok = 1'b1;
+            old_delivered = delivered;
+            fork
+                write_register(ADDR_CONTROL, control_value | CONTROL_LINK_RESET);
+                begin
+                    wait (s_axi_awvalid === 1'b1);
+                    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || s_axi_wvalid !== 1'b1)
+                        fail("bench: LINK_RESET write not accepted on the first axi_clk edge");
+                    accept_time = write_issue_time - AXI_INPUT_DELAY + axi_period;
+                    restart_time = accept_time + offset - (link_stop_high ? link_period / 2.0 : 0.0);
+                    wait_until(restart_time);
+                    link_stop_request = 1'b0;
+                    @(posedge link_clk);
+                    first_edge = $realtime;
+                end
+            join
+            if (first_edge - accept_time < 0.99 || first_edge - accept_time > 2.31)
+                fail($sformatf("bench: link_clk restarted %0.3f ns after the write was accepted",
+                               first_edge - accept_time));
+
+            // Wait for the link domain to show the reset
+            tries = 0;
+            do begin
+                read_register(ADDR_STATUS, status);
+                tries++;
+            end while (status[3] !== 1'b1 && tries < 20);
+            if (status[3] !== 1'b1)
+                fail($sformatf("STATUS %h: link domain not shown in reset after the restart", status));
+
+            // Count the words taken before the halt, then every word not delivered
+            allowed = 3;
+            for (real moment = first_edge; moment <= accept_time + 2.0 * core_period; moment += link_period)
+                allowed++;
+            if (delivered - old_delivered > allowed)
+                fail($sformatf("%0d words delivered after the restart, at most %0d before the halt", delivered
+                               - old_delivered, allowed));
+            link_floor = produced_by(write_issue_time);
+            level = "low";
+            if (link_stop_high)
+                level = "high";
+            $display("link: link_clk restarted from %s %0.2f ns after LINK_RESET was accepted, %0d words delivered",
+                     level, first_edge - accept_time, delivered - old_delivered);
+
+            // Release the reset
+            write_register(ADDR_CONTROL, control_value & ~CONTROL_LINK_RESET);
+            #(6.0 * link_period);
+            link_withdraw_ok = 1'b0;
+        end
+        link_ready_force_low = 1'b0;
+    endtask
+
     task automatic test_link();
         logic [31:0] status;
         logic [31:0] produced;
         logic [31:0] dropped;
+        logic [63:0] offered_word;
         int queued;
         int old_delivered;
+        int tries;
 
         // rst_n released with link_clk stopped (review R2)
         // Start with every clock running, so the reset under test meets a link domain that has been reset once.
@@ -2545,7 +2686,10 @@ module bpm_tb;
             play_ring(1'b1);
             begin
                 wait (delivered >= 20 || !ring_busy);
+                link_ready_force_low = 1'b1;
+                wait (link_pending || !ring_busy);
                 stop_link_begin();
+                link_ready_force_low = 1'b0;
             end
         join
         ring_stop_at = MAX_RING;
@@ -2558,27 +2702,65 @@ module bpm_tb;
         if (queued < 8 || queued > 9 || dropped == 0)
             fail($sformatf("%0d words queued and %0d dropped with link_clk stopped, the FIFO holds 8", queued,
                            dropped));
+
+        // The reset waits for the restart, and the word on offer stays
         link_withdraw_ok = 1'b1;
         old_delivered = delivered;
+        offered_word = link_word;
         write_register(ADDR_CONTROL, control_value | CONTROL_LINK_RESET);
         wait_core(16);
         read_register(ADDR_STATUS, status);
+        if (status[3] !== 1'b0)
+            fail($sformatf("STATUS %h: link domain shown in reset before link_clk restarted", status));
+        if (link_valid !== 1'b1 || link_word !== offered_word)
+            fail($sformatf("offer of %h changed with link_clk stopped (link_valid %b, link_word %h)", offered_word,
+                           link_valid, link_word));
+        expect_register(ADDR_LINK_DROPPED, dropped, "LINK_DROPPED before link_clk restarted");
+
+        // Restart, then the halt and the flush
+        link_stop_request = 1'b0;
+        wait (!link_stopped);
+        tries = 0;
+        do begin
+            read_register(ADDR_STATUS, status);
+            tries++;
+        end while (status[3] !== 1'b1 && tries < 20);
         if (status[3] !== 1'b1)
-            fail($sformatf("STATUS %h: link domain not shown in reset", status));
+            fail($sformatf("STATUS %h: link domain not shown in reset after link_clk restarted", status));
+        wait_core(16);
         read_register(ADDR_LINK_DROPPED, dropped);
+        $display("link: link reset done after the restart, %0d words delivered on the first edges, LINK_DROPPED %0d",
+                 delivered - old_delivered, dropped);
+        if (delivered - old_delivered > 3)
+            fail($sformatf("%0d words delivered after the restart, at most the first three edges' words", delivered
+                           - old_delivered));
         if (int'(dropped) + delivered != int'(produced))
             fail($sformatf("link reset with the FIFO full: LINK_DROPPED %0d + delivered %0d, produced %0d", dropped,
                            delivered, produced));
+        link_floor = int'(produced);
+        old_delivered = delivered;
         write_register(ADDR_CONTROL, control_value & ~CONTROL_LINK_RESET);
         wait_core(16);
         expect_register(ADDR_LINK_DROPPED, dropped, "LINK_DROPPED after the link reset cleared");
-        link_floor = int'(produced);
-        link_stop_request = 1'b0;
-        wait (!link_stopped);
         #(2000.0);
         link_withdraw_ok = 1'b0;
         if (delivered != old_delivered)
-            fail("a flushed word was delivered after link_clk restarted");
+            fail("a flushed word was delivered after the link reset");
+
+        // Link resets written as link_clk restarts
+        chip_reset(214.0, 1'b1);
+        setup_case(1'b0);
+        compare_on = 1'b1;
+        gapless = 1'b0;
+        link_ready_mode = 0;
+        ring_stop_at = 64 * 64;
+        ring_busy = 1'b1;
+        fork
+            play_ring(1'b1);
+            restart_link_resets(14);
+        join
+        ring_stop_at = MAX_RING;
+        finish_play(1'b0);
 
         // Resets against offered words, with backpressure
         chip_reset(214.0, 1'b1);
@@ -2833,6 +3015,135 @@ module bpm_tb;
             expect_register(ADDR_GAIN + 14'(4 * channel), 32'd65536, when);
     endtask
 
+    // Calibration settings written against the update
+    // With the reference at four times the pilot amplitude, every update raises each gain by about 2.7%. The
+    // writes below change only how many updates a repetition makes and the reference or shift of its last one,
+    // and each such outcome leaves four gains that order alike against those of any other outcome. A channel
+    // left out of an update breaks that order, and an update made without bit 40, or bit 40 without an update,
+    // puts the gains out of order with the count of turns with bit 40.
+    localparam int CAL_SWEEP_POINTS = 24;
+    localparam int CAL_SWEEP_REFERENCE = 600000;
+    localparam int CAL_SWEEP_SHIFT = 8;
+    localparam int CAL_GAIN_TOLERANCE = 16;
+
+    int cal_sweep_updates [CAL_SWEEP_POINTS];
+    int cal_sweep_gain [CAL_SWEEP_POINTS][4];
+
+    // Compare a repetition with every earlier one
+    int cal_sweep_wrong = 0;
+
+    function automatic void compare_cal_point(input int point);
+        int order [4];
+        int difference;
+        string message;
+        for (int other = 0; other < point; other++) begin
+            for (int channel = 0; channel < 4; channel++) begin
+                difference = cal_sweep_gain[point][channel] - cal_sweep_gain[other][channel];
+                order[channel] = difference > CAL_GAIN_TOLERANCE ? 1 : difference < -CAL_GAIN_TOLERANCE ? -1 : 0;
+            end
+            message = "";
+            if (order[1] != order[0] || order[2] != order[0] || order[3] != order[0])
+                message = "order differently by channel, so an update reached only some channels";
+            else if (cal_sweep_updates[point] != cal_sweep_updates[other]
+                     && order[0] != (cal_sweep_updates[point] > cal_sweep_updates[other] ? 1 : -1))
+                message = "do not follow the turns with bit 40";
+            if (message != "") begin
+                cal_sweep_wrong++;
+                if (cal_sweep_wrong <= 4)
+                    fail($sformatf("repetition %0d (%0d turns with bit 40, gains %0d %0d %0d %0d) and %0d %s %s",
+                                   point, cal_sweep_updates[point], cal_sweep_gain[point][0],
+                                   cal_sweep_gain[point][1], cal_sweep_gain[point][2], cal_sweep_gain[point][3],
+                                   other, $sformatf("(%0d, gains %0d %0d %0d %0d)", cal_sweep_updates[other],
+                                                    cal_sweep_gain[other][0], cal_sweep_gain[other][1],
+                                                    cal_sweep_gain[other][2], cal_sweep_gain[other][3]),
+                                   message));
+            end
+        end
+    endfunction
+
+    // Wait for the next word offered
+    task automatic wait_offer();
+        int seen;
+        seen = offers;
+        wait (offers != seen || !ring_busy);
+    endtask
+
+    task automatic cal_enable_sweep();
+        logic [31:0] data;
+        int set_delay;
+        int clear_delay;
+        int setting;
+        int first_turn;
+        int tries;
+        string change;
+        wait (delivered >= 10);
+        first_turn = last_delivered_turn + 1;
+        for (int point = 0; point < CAL_SWEEP_POINTS; point++) begin
+            set_delay = (37 * point) % 67;
+            clear_delay = 3 * point;
+            setting = point % 3;
+
+            // Restore unity gains and the reference and shift
+            for (int channel = 0; channel < 4; channel++)
+                write_register(ADDR_GAIN + 14'(4 * channel), 32'd65536);
+            write_register(ADDR_PILOT_REF, 32'(CAL_SWEEP_REFERENCE));
+            write_register(ADDR_CAL_SHIFT, 32'(CAL_SWEEP_SHIFT));
+
+            // Set CAL_ENABLE, then change a setting and clear CAL_ENABLE at one phase of the next two turns
+            wait_offer();
+            wait_core(set_delay);
+            write_register(ADDR_CONTROL, CONTROL_CAL_ENABLE);
+            fork
+                begin
+                    wait_offer();
+                    wait_core(clear_delay);
+                    if (setting == 1)
+                        write_register(ADDR_PILOT_REF, 32'(CAL_SWEEP_REFERENCE - 100000));
+                    else if (setting == 2)
+                        write_register(ADDR_CAL_SHIFT, 32'(CAL_SWEEP_SHIFT - 1));
+                end
+                begin
+                    wait_offer();
+                    wait_offer();
+                    wait_core(clear_delay);
+                    write_register(ADDR_CONTROL, 32'd0);
+                end
+            join
+
+            // Wait for a word without bit 40, so every update of the repetition is done
+            tries = 0;
+            do begin
+                wait_offer();
+                tries++;
+            end while (delivered_word[last_delivered_turn][40] !== 1'b0 && tries < 4);
+            if (delivered_word[last_delivered_turn][40] !== 1'b0)
+                fail($sformatf("turn %0d still has bit 40 set after CAL_ENABLE was cleared", last_delivered_turn));
+
+            // Count the turns with bit 40 and read the gains
+            cal_sweep_updates[point] = 0;
+            for (int turn = first_turn; turn <= last_delivered_turn; turn++)
+                if (delivered_word[turn][40] === 1'b1)
+                    cal_sweep_updates[point]++;
+            first_turn = last_delivered_turn + 1;
+            for (int channel = 0; channel < 4; channel++) begin
+                read_register(ADDR_GAIN + 14'(4 * channel), data);
+                cal_sweep_gain[point][channel] = int'(data);
+            end
+            change = setting == 1 ? "PILOT_REF" : setting == 2 ? "CAL_SHIFT" : "nothing";
+            $display("calibration: repetition %0d, set %0d and clear %0d cycles after a word, %s changed, %0d %s",
+                     point, set_delay, clear_delay, change, cal_sweep_updates[point],
+                     $sformatf("turns with bit 40, gains %0d %0d %0d %0d", cal_sweep_gain[point][0],
+                               cal_sweep_gain[point][1], cal_sweep_gain[point][2], cal_sweep_gain[point][3]));
+            compare_cal_point(point);
+            if (!ring_busy) begin
+                fail($sformatf("ring ended after %0d repetitions", point + 1));
+                break;
+            end
+        end
+        if (cal_sweep_wrong > 4)
+            fail($sformatf("%0d pairs of repetitions disagree", cal_sweep_wrong));
+    endtask
+
     task automatic test_calibration();
         logic [31:0] data;
         int last;
@@ -2857,6 +3168,30 @@ module bpm_tb;
                 fail($sformatf("gain %0d ends at %0d, more than one LSB from %0d", channel, data,
                                expect_gain(last, channel)));
         end
+
+        // CAL_ENABLE, PILOT_REF and CAL_SHIFT written against the update
+        // Play the first 40 turns of the case again and again, before its step on channel B.
+        chip_reset(214.0, 1'b0);
+        setup_case(1'b0);
+        write_register(ADDR_CONTROL, 32'd0);
+        compare_on = 1'b0;
+        gapless = 1'b1;
+        latency_on = 1'b0;
+        link_ready_mode = 0;
+        ring_loop = 40 * 64;
+        ring_passes = 6;
+        ring_stop_at = ring_end();
+        ring_busy = 1'b1;
+        fork
+            play_ring(1'b0);
+            begin
+                cal_enable_sweep();
+                ring_abort = 1'b1;
+            end
+        join
+        ring_loop = 0;
+        ring_passes = 1;
+        ring_stop_at = MAX_RING;
     endtask
 
 
