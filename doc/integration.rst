@@ -502,9 +502,11 @@ When ``rst_n`` is released while ``link_clk`` is stopped, the link domain
 stays in reset until the second ``link_clk`` edge after the restart, and
 every word made in the meantime is counted as dropped. To discard the
 queued words after a long stop, set ``CONTROL.LINK_RESET`` for at least 8
-``core_clk`` cycles and clear it, before or after the restart. The queued
-words are counted as dropped, and the link offers nothing until the reset
-is cleared.
+``core_clk`` cycles and clear it, before or after the restart. The reset
+acts on the link side only at ``link_clk`` edges, so one set during the
+stop waits for the restart. Words taken up to the third edge after the
+restart are delivered, the rest of the queued words are counted as
+dropped, and the link offers nothing until the reset is cleared.
 
 What software does after a restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -611,14 +613,16 @@ the link runs gave these figures.
      - 108 of 108 turns, and none delivered after the restart
    * - RTL, ``test=link``, ``LINK_RESET`` with the FIFO full
      - 1
-     - 8, then counted as dropped by the reset
-     - 14 during the stop and 8 by the reset, none delivered after the
-       restart
+     - 8, of which 1 was delivered at the restart and 7 counted as dropped
+       by the reset
+     - 14 during the stop and 7 by the reset, none delivered after the
+       reset
 
 The adc resets during stops (``test=resets``, case ``adc_resets``, 10
 resets) ended with ``TURN`` 121, 121 delivered and ``GAPS`` 21, and the
-sweep of 11 adc resets over entry transfers left 48 clear words, each equal
-to the model's word for the same ring turn.
+sweep of 12 adc resets over entry transfers, the last held for 1.5 us,
+left 38 clear words, each equal to the model's word for the same ring
+turn.
 
 On the netlists
 ~~~~~~~~~~~~~~~

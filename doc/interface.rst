@@ -286,5 +286,6 @@ Soft reset in the middle of a transfer
    that the sequencer holds counts as a gap. An entry still in the adc
    pipeline or in the FIFO is discarded uncounted. A link reset while a
    word is offered withdraws it, counts it and the queued words as dropped,
-   and the link offers nothing until the reset is cleared. AXI transfers
+   and the link offers nothing until the reset is cleared. With link_clk
+   stopped, the withdrawal waits for the restart. AXI transfers
    are not affected by either.

@@ -230,7 +230,10 @@ them for all four channels. Turn ``T`` therefore uses the gains updated
 from turns up to ``T - 1``. The FIR coefficients are taken when a turn's
 FIR starts. A host write of a gain, or an apply command for a coefficient
 set, takes effect at the next such boundary, and the turn that first uses
-it is readable (``COEF_TURN``).
+it is readable (``COEF_TURN``). ``CAL_ENABLE``, ``PILOT_REF`` and
+``CAL_SHIFT`` are taken at the same boundary, and the update after turn
+``T`` uses them for all four channels, so bit 40 of the turn's word tells
+whether it was made.
 
 Position
 ~~~~~~~~
@@ -349,10 +352,23 @@ ports are not ready during ``rst_n``, ``link_valid`` is low while the link
 side is in reset, bit 65 of ``raw_out`` is low while the adc domain is in
 reset, and samples are ignored.
 
-A link reset halts delivery first. It holds the link domain in reset
-(``link_valid`` low), waits for the link side's delivery pointer to reach
-the core, counts the words still queued as dropped, and empties the FIFO.
-Words from turns that end while it is set are counted as dropped.
+A link reset halts delivery first. The halt withdraws the offer at a
+``link_clk`` edge, and only once the link side has reported it does the
+reset hold the link domain in reset (``link_valid`` low), wait for the
+link side's delivery pointer to reach the core, count the words still
+queued as dropped, and empty the FIFO. Words from turns that end while it
+is set, or while it waits for the link side, are counted as dropped. A
+request that comes while the link side still reports the previous halt
+starts once that report has dropped.
+
+The halt request follows the write of ``LINK_RESET`` by two ``core_clk``
+cycles, and the link side withdraws the offer on the third ``link_clk``
+edge after it. Words taken up to that edge count as delivered. Set while
+``link_clk`` is stopped, a link reset therefore waits for the restart.
+Until then the word on offer stays on the port and ``STATUS`` bit 3 reads
+0, and words taken up to the third edge after the restart count as
+delivered. A link reset that is set and cleared during the stop still
+runs at the restart.
 
 Clock stop and restart
 ----------------------
@@ -368,7 +384,9 @@ When ``link_clk`` stops, words queue in the 8-word link FIFO until it is
 full, and later words are counted as dropped. When it restarts the queued
 words are delivered in order. ``STATUS`` shows whether each clock is
 running. Its bit for a clock reads 0 once the core has seen no edge of that
-clock for six ``core_clk`` cycles.
+clock for six ``core_clk`` cycles. Only ``rst_n`` clears the monitors, so
+the bits follow the clocks while ``ADC_RESET`` or ``LINK_RESET`` holds a
+domain in reset.
 
 The host may write the sine table and ``NCO_STEP`` only while the adc domain
 is in reset, as seen through a synchronizer, so the NCO never reads a word

@@ -368,8 +368,11 @@ Testbench runs
 Each run starts with a chip reset, with every clock toggling for at least
 eight cycles while ``rst_n`` is low, so every asynchronous clear acts even
 from a random start state. The link port is judged from the second
-``link_clk`` edge on. All ten runs together take under 6 s on the RTL, and
-they pass from random, all-ones and all-zeros start states.
+``link_clk`` edge on, and outside ``rst_n`` every ``link_clk`` edge fails
+the run if ``link_valid`` fell less than one ``link_clk`` period before
+it, since a fall between edges can only come from the asynchronous link
+reset. All ten runs together take under 6 s on the RTL, and they pass from
+random, all-ones and all-zeros start states.
 
 .. list-table::
    :header-rows: 1
@@ -386,15 +389,22 @@ they pass from random, all-ones and all-zeros start states.
        held through every stop, then ``short_stops``
    * - ``test=resets``
      - ``adc_resets``, link and adc soft resets swept over transfers,
-       resets together from a random state, ``rst_n`` swept over transfers
+       ``STATUS`` bits 0 and 1 set 1 us into an ``ADC_RESET`` and a
+       ``LINK_RESET`` held for 1.5 us with both clocks running, resets
+       together from a random state, ``rst_n`` swept over transfers
    * - ``test=registers``
      - reset values, access, refusals, collisions and boundaries with the
        ``cal_off`` case running
    * - ``test=link``
      - ``rst_n`` released with link_clk stopped, a link reset with the FIFO
-       full, resets against offered words, and ``rst_n`` in test mode
+       full during a stop, link resets written 1.0 to 2.3 ns before
+       link_clk restarts, resets against offered words, and ``rst_n`` in
+       test mode
    * - ``test=calibration``
-     - ``cal_off`` with unity gains, then ``calibration``
+     - ``cal_off`` with unity gains, then ``calibration``, then 24
+       repetitions that set and clear ``CAL_ENABLE`` and change
+       ``PILOT_REF`` or ``CAL_SHIFT`` at 0 to 69 cycles after a turn word,
+       whose four gains must agree with the turns that have bit 40 set
    * - ``test=limits``
      - the ``limits`` case, with the history of every turn compared
    * - ``test=long``
