@@ -444,6 +444,10 @@ Some parts of the RTL cannot be reached, or cannot be seen, at the ports.
 * A divider that keeps running after its last quotient bit changes its
   ratio and flag 32 cycles later. Both dividers always start together, and
   the position unit reads their results before that, so no output changes.
+  For the same reason a divider whose done flag also rises on each earlier
+  busy cycle changes nothing, since the position unit takes the two flags
+  together and the other divider's rises only on the last cycle (mutant
+  111 of the sign-off draw survives for this).
 * The first stage of the link FIFO's write-pointer synchronizer holds the
   pointer while the link side is in reset only until the next link_clk
   edge. In functional mode the link reset is released on the second such

@@ -2636,6 +2636,138 @@ module bpm_tb;
         link_ready_force_low = 1'b0;
     endtask
 
+    // Link reset requested while the last halt is still reported
+    // The link side drops its halt report on the third link_clk edge after the release, so link_clk is stopped
+    // on the second. A LINK_RESET set and cleared during that stop must then wait in the core and run once the
+    // report drops after the restart. link_ready is held low, so the queued words are flushed, not taken.
+    task automatic kept_link_reset();
+        logic [31:0] status;
+        logic [31:0] dropped;
+        real accept_time;
+        real release_time;
+        real stop_time;
+        real set_issue;
+        real pulse;
+        int edges;
+        int tries;
+        int old_delivered;
+        int old_withdrawn;
+        bit withdrawn_in_time;
+        wait (delivered >= 10 || !ring_busy);
+        if (!ring_busy)
+            fail("bench: turns ended before the kept link reset");
+
+        // Pulse LINK_RESET with turns and link_clk running
+        link_withdraw_ok = 1'b1;
+        write_register(ADDR_CONTROL, control_value | CONTROL_LINK_RESET);
+        tries = 0;
+        do begin
+            read_register(ADDR_STATUS, status);
+            tries++;
+        end while (status[3] !== 1'b1 && tries < 20);
+        if (status[3] !== 1'b1)
+            fail($sformatf("STATUS %h: link domain not shown in reset with LINK_RESET set", status));
+
+        // Clear it and stop link_clk on the second edge after the release
+        // The release follows the accepted write by two core_clk cycles. An edge in the same time step would
+        // leave the count of edges that saw it undefined, so it is reported as a bench fault.
+        fork
+            write_register(ADDR_CONTROL, control_value & ~CONTROL_LINK_RESET);
+            begin
+                wait (s_axi_awvalid === 1'b1);
+                if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || s_axi_wvalid !== 1'b1)
+                    fail("bench: LINK_RESET clear not accepted on the first axi_clk edge");
+                accept_time = write_issue_time - AXI_INPUT_DELAY + axi_period;
+                release_time = accept_time + 2.0 * core_period;
+                edges = 0;
+                while (edges < 2) begin
+                    @(posedge link_clk);
+                    if ($realtime > release_time - 0.5 && $realtime < release_time + 0.5)
+                        fail("bench: a link_clk edge meets the release of LINK_RESET");
+                    if ($realtime > release_time)
+                        edges++;
+                end
+                stop_link_begin();
+                stop_time = $realtime;
+                link_ready_force_low = 1'b1;
+                link_ready = 1'b0;
+            end
+        join
+        $display("link: link_clk stopped %0.2f ns after LINK_RESET was released, on the second edge",
+                 link_edge_time - release_time);
+
+        // Set and clear LINK_RESET during the stop
+        wait_core(8);
+        read_register(ADDR_STATUS, status);
+        if (status[3] !== 1'b0)
+            fail($sformatf("STATUS %h: link domain still shown in reset two link_clk edges after the release", status));
+        write_register(ADDR_CONTROL, control_value | CONTROL_LINK_RESET);
+        set_issue = write_issue_time;
+        wait_core(10);
+        write_register(ADDR_CONTROL, control_value & ~CONTROL_LINK_RESET);
+        pulse = write_issue_time - set_issue;
+        if (pulse < 8.0 * core_period)
+            fail($sformatf("bench: LINK_RESET held %0.1f ns during the stop, under eight core_clk cycles", pulse));
+
+        // Queue a word behind the stopped link side
+        while (produced_by($realtime) <= produced_by(stop_time) && ring_busy)
+            wait_core(8);
+        wait_core(16);
+        read_register(ADDR_STATUS, status);
+        if (status[3] !== 1'b0 || link_valid !== 1'b0)
+            fail($sformatf("STATUS %h, link_valid %b: link reset acted with link_clk stopped", status, link_valid));
+        read_register(ADDR_LINK_DROPPED, dropped);
+        $display("link: LINK_RESET set and cleared during the stop, LINK_DROPPED %0d", dropped);
+
+        // Restart, and stop again on the edge after the withdrawal
+        // The kept reset holds the link domain for only a few core_clk cycles, which STATUS reads can miss. A
+        // stop on the edge that raises the halt report keeps the domain in reset until the next restart.
+        old_delivered = delivered;
+        old_withdrawn = withdrawn;
+        withdrawn_in_time = 1'b0;
+        link_stop_request = 1'b0;
+        wait (!link_stopped);
+        fork
+            begin
+                wait (link_valid === 1'b1);
+                wait (link_valid === 1'b0);
+                @(posedge link_clk);
+                withdrawn_in_time = 1'b1;
+            end
+            #(40.0 * link_period);
+        join_any
+        disable fork;
+        if (!withdrawn_in_time)
+            fail("the link reset set during the stop did not withdraw the offer after the restart");
+        stop_link_begin();
+        wait_core(16);
+        read_register(ADDR_STATUS, status);
+        if (status[3] !== 1'b1)
+            fail($sformatf("STATUS %h: the link reset set during the stop did not run after the restart", status));
+        expect_register(ADDR_CONTROL, control_value, "CONTROL after the link reset set during the stop");
+        read_register(ADDR_LINK_DROPPED, dropped);
+        $display("link: STATUS %h with link_clk stopped again after the withdrawal, LINK_DROPPED %0d", status,
+                 dropped);
+
+        // Restart and leave the reset
+        link_stop_request = 1'b0;
+        wait (!link_stopped);
+        link_floor = produced_by($realtime);
+        tries = 0;
+        do begin
+            read_register(ADDR_STATUS, status);
+            tries++;
+        end while (status[3] !== 1'b0 && tries < 20);
+        if (status[3] !== 1'b0)
+            fail($sformatf("STATUS %h: link domain still shown in reset after link_clk restarted", status));
+        if (delivered != old_delivered || withdrawn == old_withdrawn)
+            fail($sformatf("%0d words taken and %0d withdrawn with link_ready low after the restart",
+                           delivered - old_delivered, withdrawn - old_withdrawn));
+        link_ready_force_low = 1'b0;
+        #(6.0 * link_period);
+        link_withdraw_ok = 1'b0;
+    endtask
+
     task automatic test_link();
         logic [31:0] status;
         logic [31:0] produced;
@@ -2753,11 +2885,14 @@ module bpm_tb;
         compare_on = 1'b1;
         gapless = 1'b0;
         link_ready_mode = 0;
-        ring_stop_at = 64 * 64;
+        ring_stop_at = 64 * 80;
         ring_busy = 1'b1;
         fork
             play_ring(1'b1);
-            restart_link_resets(14);
+            begin
+                restart_link_resets(14);
+                kept_link_reset();
+            end
         join
         ring_stop_at = MAX_RING;
         finish_play(1'b0);
