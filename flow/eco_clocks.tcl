@@ -493,23 +493,46 @@ proc bpm_eco_clock::trim_count {gap pass} {
     return [expr {$gap > $trim_delay / 2 ? int(round($gap / $trim_delay)) : 0}]
 }
 
-# Balance the first nodes of core_clk, then axi_clk against the core_clk register mean, each in up to
-# three passes; refresh is a script that sets the parasitics again after trims go in
-proc bpm_eco_clock::balance {refresh} {
-    variable trims
-    set start $trims
+# Leaf drivers of a clock: the clock cells whose output net reaches register or SRAM clock pins directly
+proc bpm_eco_clock::leaves {clock} {
+    variable block
+    set found {}
+    set queue [list [$block findNet $clock]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_clock_cell [$iterm getInst]]} continue
+            set output [output_net [$iterm getInst]]
+            if {$output eq "NULL"} continue
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && ![is_clock_cell [$load getInst]]} {
+                    lappend found $iterm
+                    break
+                }
+            }
+            lappend queue $output
+        }
+    }
+    return $found
+}
+
+# Bring a set of tree nodes to the latest one's mean register arrival, in up to three passes
+# The latest node of the first pass is the reference and gets no trim: a later pass brings the others
+# to it, so that a node that one stage took past it does not move the target. Nodes within tolerance
+# of it are left alone.
+proc bpm_eco_clock::level {label finder refresh {tolerance 0.0}} {
     set reference ""
     for {set pass 1} {$pass <= 3} {incr pass} {
         set means [dict create]
-        foreach iterm [first_nodes core_clk] {
+        foreach iterm [uplevel #0 $finder] {
             set mean [node_mean $iterm]
             if {$mean ne ""} {
                 dict set means [pin_name $iterm] [list $iterm $mean]
             }
         }
+        if {[dict size $means] < 2} break
         set values [lmap {name entry} $means {lindex $entry 1}]
-        # The latest node of the first pass is the reference and gets no trim: a later pass brings the
-        # others to it, so that a node that one stage took past it does not move the target
         if {$reference eq ""} {
             set latest [tcl::mathfunc::max {*}$values]
             dict for {name entry} $means {
@@ -519,12 +542,13 @@ proc bpm_eco_clock::balance {refresh} {
             }
         }
         set target [lindex [dict get $means $reference] 1]
-        utl::info FLW 1237 [format "core_clk balance pass %d: %d first nodes, register means %.3f to %.3f ns at ss, %s at %.3f ns" \
-                                $pass [dict size $means] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        utl::info FLW 1237 [format "%s balance pass %d: %d nodes, register means %.3f to %.3f ns at ss, %s at %.3f ns" \
+                                $label $pass [dict size $means] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
                                 $reference $target]
         set added 0
         dict for {name entry} $means {
             lassign $entry iterm mean
+            if {$target - $mean <= $tolerance} continue
             set count [trim_count [expr {$target - $mean}] $pass]
             if {$count > 0} {
                 utl::info FLW 1238 [format "%s: %.3f ns early, %d trims" $name [expr {$target - $mean}] $count]
@@ -535,6 +559,20 @@ proc bpm_eco_clock::balance {refresh} {
         if {$added == 0} break
         uplevel #0 $refresh
     }
+}
+
+# Balance the first nodes of core_clk, then axi_clk against the core_clk register mean, then the leaves
+# of link_clk; refresh is a script that sets the parasitics again after trims go in
+# The link_clk tree stage balances its leaves and taps, but the first round's repeaters on its trunk
+# undo that: on closure run 4 the round took link_clk skew at ss from 0.251 to 0.855 ns, and one port
+# register, u_link_monitor/toggle_q, ended 0.520 ns from the clock's mean (limit 0.5). Its leaves
+# (20 on route 6) are trimmed to the latest one, which evens out the levels above them too; a leaf
+# within 0.25 ns of it is left alone, since the tree stage leaves them 0.25 ns apart at ss on
+# estimates (route 6) and a trim is 0.21 ns.
+proc bpm_eco_clock::balance {refresh} {
+    variable trims
+    set start $trims
+    level core_clk {bpm_eco_clock::first_nodes core_clk} $refresh
     for {set pass 1} {$pass <= 3} {incr pass} {
         set gap [expr {[register_mean core_clk] - [register_mean axi_clk]}]
         utl::info FLW 1237 [format "axi_clk balance pass %d: register mean %.3f ns before the core_clk mean at ss" $pass $gap]
@@ -545,5 +583,6 @@ proc bpm_eco_clock::balance {refresh} {
         }
         uplevel #0 $refresh
     }
+    level link_clk {bpm_eco_clock::leaves link_clk} $refresh 0.25
     utl::info FLW 1239 "clock balance: [expr {$trims - $start}] trims added"
 }
