@@ -447,7 +447,11 @@ Some parts of the RTL cannot be reached, or cannot be seen, at the ports.
   For the same reason a divider whose done flag also rises on each earlier
   busy cycle changes nothing, since the position unit takes the two flags
   together and the other divider's rises only on the last cycle (mutant
-  111 of the sign-off draw survives for this).
+  111 of the sign-off draw survives for this, and mutant 108, a divider
+  that keeps running, for the sentence before).
+* The history writer's read done flag rises only for a read that the
+  register file has issued and waits for, so a read reply that ignores the
+  register file's own state changes nothing (mutant 90).
 * The first stage of the link FIFO's write-pointer synchronizer holds the
   pointer while the link side is in reset only until the next link_clk
   edge. In functional mode the link reset is released on the second such

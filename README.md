@@ -187,6 +187,18 @@ the SRAM port is not yet free. From the freeze on, CI runs coverage
 too, and an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
 
+Since the freeze the RTL has changed once, at commit `d9c04d1`, for three
+faults that directed tests at the ports showed: a calibration update that
+reached some channels and not others, a link reset that could clear the
+offer between `link_clk` edges when the clock restarted, and `STATUS`
+bits 0 and 1 that read a running clock as stopped during a soft reset.
+Each has a part of `tb/bpm_tb.sv` that fails on the RTL before that
+commit. CI on commit `0f34594` gives 99.58% of lines and 99.04% of
+branches covered, missing the same places as at the freeze, and 30 of 30
+and 17 of 20 mutants caught; the survivors are 90, 108 and 111, whose
+changes no port shows (the verification description, section What no run
+can show).
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
