@@ -146,6 +146,7 @@ check-views-spoiled:
 # extracted; on closure run 3 the second and last round left 7 slew pins behind its own hold and
 # repeater buffers.
 ECO_INPUT ?= $(RESULTS_DIR)/5_3_fillcell.odb
+ECO_INPUT_DRC ?= $(BUILD_DIR)/reports/sky130hd/bpm/base/5_route_drc.rpt
 ECO_OUTPUT ?= $(RESULTS_DIR)/5_route.odb
 ECO_DIR ?= $(BUILD_DIR)/eco
 ECO_ROUNDS ?= 3
@@ -153,10 +154,10 @@ ECO_ROUNDS ?= 3
 eco: route
 	$(call flow_stage,$(MAKE) --no-print-directory $(ECO_DIR)/result)
 
-$(ECO_DIR)/result: $(ECO_INPUT) $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_round.tcl \
+$(ECO_DIR)/result: $(ECO_INPUT) $(ECO_INPUT_DRC) $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_round.tcl \
 		$(PROJECT_DIR)/flow/eco_clocks.tcl $(PROJECT_DIR)/flow/eco_upsize.tcl \
 		$(PROJECT_DIR)/flow/strict_sdc.tcl $(PROJECT_DIR)/flow/route_global_setup.tcl $(wildcard $(PROJECT_DIR)/constraints/*)
-	cd $(PROJECT_DIR) && ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_DIR=$(ECO_DIR) \
+	cd $(PROJECT_DIR) && ECO_INPUT=$(ECO_INPUT) ECO_INPUT_DRC=$(ECO_INPUT_DRC) ECO_OUTPUT=$(ECO_OUTPUT) ECO_DIR=$(ECO_DIR) \
 		ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(ROUTE_CORES) BPM_SDC=$(PROJECT_DIR)/constraints/func.sdc \
 		SRAM_LIBS="$(SRAM_LIBS)" tclsh flow/eco.tcl
 

@@ -22,11 +22,12 @@ proc run_round {round input} {
 }
 
 # Count the endpoints, pins and nets that miss
-# Antenna nets count as misses too: the closure run's round cleared 95 of 97 antenna nets and every hold
-# miss, and a rule that counted only timing and electrical misses dropped it for 34 more slew pins.
+# Antenna nets and router markers count as misses too: the closure run's round cleared 95 of 97
+# antenna nets and every hold miss, and a rule that counted only timing and electrical misses dropped
+# it for 34 more slew pins.
 proc misses {summary} {
     set count [expr {[dict get $summary setup_endpoints] + [dict get $summary hold_endpoints]
-        + [dict get $summary antenna_nets]}]
+        + [dict get $summary antenna_nets] + [dict get $summary router_markers]}]
     dict for {key value} $summary {
         if {[string match slew_* $key] || [string match capacitance_* $key]} {
             incr count $value
@@ -74,23 +75,23 @@ if {$first_round > 1} {
     record "round $previous: taken from an earlier run of this stage, [misses $best] misses, [negative_slack $best] ns negative slack, [dict get $best router_markers] router markers, [dict get $best antenna_nets] antenna nets"
 } elseif {[catch {run_round 0 $::env(ECO_INPUT)} best]} {
     record "failed round 0: [lindex [split $best \n] 0]"
-    set best [dict create setup_endpoints 1 hold_endpoints 0 antenna_nets 0]
+    set best [dict create setup_endpoints 1 hold_endpoints 0 antenna_nets 0 router_markers 0]
     set ::env(ECO_ROUNDS) 0
 } else {
-    record "round 0: [misses $best] misses, [negative_slack $best] ns negative slack, [dict get $best antenna_nets] antenna nets"
+    record "round 0: [misses $best] misses, [negative_slack $best] ns negative slack, [dict get $best router_markers] router markers, [dict get $best antenna_nets] antenna nets"
 }
 
 # Repair while a round gains
 # A round gains when it leaves fewer misses, or as many with less negative slack, and its routing
-# has no marker. The next round starts from the last one that gained.
+# has no more markers than the best so far. The next round starts from the last one that gained.
 for {set round $first_round} {$round <= $::env(ECO_ROUNDS) && [misses $best] > 0} {incr round} {
     if {[catch {run_round $round $best_database} summary]} {
         record "failed round $round: [lindex [split $summary \n] 0]"
         break
     }
     record "round $round: [misses $summary] misses, [negative_slack $summary] ns negative slack, [dict get $summary router_markers] router markers, [dict get $summary antenna_nets] antenna nets"
-    if {[dict get $summary router_markers] > 0} {
-        puts "eco: round $round leaves [dict get $summary router_markers] router markers, so it is dropped"
+    if {[dict get $summary router_markers] > [dict get $best router_markers]} {
+        puts "eco: round $round leaves [dict get $summary router_markers] router markers, against [dict get $best router_markers], so it is dropped"
         break
     }
     if {[misses $summary] > [misses $best]

@@ -386,9 +386,15 @@ if {$round > 0} {
     write_db $directory/round_$round.odb
 }
 
-# Count the antenna nets of the routed database as it comes
+# Count the antenna nets and router markers of the routed database as it comes
+# The markers are the flow's last detailed routing report, kept as round 0's, so that the first round
+# routes their nets again: route 6's detailed routing ended with 18 shorts on three nets in the
+# channel between the delay-line SRAM and the history SRAMs.
 if {$round == 0} {
     set antennas [check_antennas -report_file $directory/round_0_antennas.rpt]
+    file copy -force $::env(ECO_INPUT_DRC) $directory/round_0_drc.rpt
+    set markers [regexp -all -line {^\s*violation type:} [read_file $directory/round_0_drc.rpt]]
+    utl::info FLW 1214 "round 0: $markers router markers in [file tail $::env(ECO_INPUT_DRC)]"
 }
 
 # Extract at each corner with the kit's rules and via resistances
@@ -406,13 +412,13 @@ foreach {corner rc} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
 # Write the round's summary
 set summary [report_misses extracted]
 dict set summary antenna_nets $antennas
+dict set summary router_markers $markers
 if {$round > 0} {
     dict set summary cells_added $added
     dict set summary cells_resized $resized
     dict set summary cells_removed $removed
     dict set summary nets_changed $changed_nets
     dict set summary nets_routed_again [dict size $touched]
-    dict set summary router_markers $markers
     dict set summary padding_misses $padding_misses
 }
 dict set summary seconds [expr {[clock seconds] - $start}]
