@@ -306,6 +306,27 @@ beside 2.373 mm2 of SRAM.
        0 antenna nets; 7 slew pins at ss; core_clk port registers within
        0.5 ns, link_clk 0.520 ns
      -
+   * - route 6, the RTL of ``d9c04d1`` (``make route``, clean clone), run A
+       (``make signoff ECO_ROUNDS=0`` at ``3f56e30``)
+     - ``route_6.rst``
+     - sign-off run, ``SIGNOFF FAIL`` (routing, drc, lvs, antenna; clocks
+       on a stale pending row)
+     - 0.138 (worst)
+     - 0
+     - -0.003 ff (1 endpoint)
+     - 738 tracks
+     - 24 markers after 64 + 64 iterations, 7 shorts at sign-off; 111
+       antenna nets; 318 slew pins at ss
+     - 44.5% with the SRAMs
+   * - route 6, run B (``make final ECO_ROUNDS=1`` at ``3f56e30``)
+     - ``route_6.rst``
+     - ECO round 1, detailed routing stuck near 7,800 violations; stopped
+     -
+     -
+     -
+     -
+     -
+     -
 
 Placement 5 is a whole ``make place`` with the repair hooks as committed
 (``flow/prepare_repair.tcl`` and ``flow/place_repair.tcl``); its first pass,
@@ -315,7 +336,7 @@ gave 2.011 / 2.166 / 9.212 / 3.927 ns at 44.3%.
 ``floorplan.rst`` derives the core, the macro placement and the power grid,
 ``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow
 failing once on a spoiled input. ``place.png`` is the placement of the last
-run and ``layout.png`` the routed layout of closure run 4 (route 5 after its
-three ECO rounds, ``eco_3.rst``), both drawn by
+run and ``layout.png`` the routed layout of route 6 as routed (run A,
+``route_6.rst``), both drawn by
 ``scripts/placement_image.tcl`` (``make placement-image``,
 ``make layout-image``).

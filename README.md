@@ -12,44 +12,56 @@ of which stop and restart while the core runs.
 
 ![routed layout](runs/layout.png)
 
-The picture is route 5 after closure run 4's three ECO rounds.
+The picture is route 6, the layout of the current RTL, as routed
+(runs/route_6.rst, run A).
 
 **Status: not signed off.** `make signoff` builds `bpm` to GDS, runs the
-ECO stage, the sign-off command in both modes at three corners, and then
-the project's own checks (`scripts/signoff_all.sh`). Release 1.0 is that
-command once, end to end, on a clean clone of commit `6325773` with an
-empty `build/` (runs/release_1.rst). Its layout is route 5.
-The sign-off command ended `SIGNOFF FAIL`: 23 checks passed, rtl failed
-only because `signoff/pending` still listed it after its proof passed (the
-row is removed since), and antenna, slack, clocks, electrical and record
-are open. `signoff/pending` lists every open item with its figure. The
-table gives the release run's figures (runs/README.rst has each run).
+ECO stage, the sign-off command in both modes at three corners, and the
+project's own checks beside it (`scripts/signoff_all.sh`). The RTL changed
+at commit `d9c04d1` (section Outline and RTL freeze), so the layout was
+built again: route 6 is `make route` on a clean clone of that commit, and
+run A is `make signoff ECO_ROUNDS=0` from its results at commit
+`3f56e30`, whose flow inputs before the ECO stage are the same. The ECO
+stage's three rounds did not fit the time after routing; one round (run
+B) did not converge in detailed routing and was stopped. Run A's sign-off
+command ended `SIGNOFF FAIL`: 21 checks passed; routing, drc and lvs
+failed on 7 shorts of one net with the delay-line SRAM's edge, antenna on
+111 nets, and clocks only on a pending row left from route 5; slack,
+electrical and record are open. `signoff/pending` lists every open item
+with its figure and cause. The table gives run A's figures
+(runs/README.rst has each run).
 
-| target | limit | measured | run |
-|---|---|---|---|---|
-| turn interval (throughput run) | at most 66 core cycles | 66 | release run |
-| turn-closing sample to link word | at most 170 core cycles | 140 | release run |
-| bench runs, RTL and final netlist | all pass | 16 of 16 items; gatesim 20 of 20 | release run |
-| mutants caught | 85% of 30, 70% of 20 | pass (2 of 2 items; survivors 90 and 108 listed) | release run |
-| RTL lines, branches covered | 90%, 90% | pass (3 of 3 items) | release run |
-| cells, planned size | at most 230,000 | 113,722 | release run |
-| die (goal) | at most 7,743,744 um2 | 7,743,744 um2 (3,513.24 x 2,204.16 um) | release run |
-| equivalence with the RTL (rtl) | proved | 7 of 8 items; the eighth is the stale pending row; 154 of 34,565 compare points rest on 20,000 random cycles | release run |
-| setup, every corner, both modes | 0 | met; +1.208 ns at ss | release run |
-| hold, every corner | 0 | -0.082 ns ss (6 endpoints), -0.127 ns tt (8), -0.102 ns ff (12), all `u_cordic/tag_q` | release run |
-| recovery, removal, both modes | 0 | met | release run |
-| slew 0.75 ns, capacitance | no pin over | 346 pins over slew at ss (none at tt, ff); 10, 7 and 2 SRAM `dout1` pins over 27.56 fF | release run |
-| clock slew at tt | 150 ps | 20 of 11,290 clock pins over, worst 155.25 ps | release run | none over |
-| clock skew / insertion, ss | 0.6 ns / 3.5 ns | core_clk 0.752 / 4.232 (with axi_clk 0.960 skew); axi_clk 0.090 / 3.362, adc_clk 0.452 / 3.245, link_clk 0.251 / 3.009; every clock meets both at tt and ff, but core_clk with axi_clk has 0.610 of skew at tt | `scripts/check_clocks.tcl`, release run |
-| static IR drop | 3% per rail | pass (fed at the 80 met5 pin shapes) | release run |
-| power at the workload | | 162.22 mW | release run |
-| routing markers, opens, shorts | 0 | pass | release run |
-| antenna nets | 0 | 97 | release run | 0 |
-| DRC, LVS | clean | pass (SRAMs black boxes, density not checked) | release run |
-| scan shift, every chain, final layout | passes | passes | `scripts/scan_shift.sh`, release run |
-| no unknown control output after reset | RTL and routed netlist | RTL passes; final netlist fails: 10 unknowns in 5,185 checks (`scan_out[4]` while the sine table loads, low bits of six link words; causes in runs/four_state_1.rst) | `scripts/four_state.sh`, release run |
-| stop runs on the final netlist | all pass | 4 runs and 2 reports, 0 failed | `scripts/stop_runs.sh`, release run |
-| hand-off views read back | pass | pass: 1,168 arcs a corner within 20 ps + 2% of the flat run (largest 59.4 ps at ss, on the output arc of `raw_out[12]`) | `scripts/check_views.py`, release run |
+| target | limit | measured, route 6 run A |
+|---|---|---|
+| turn interval (throughput run) | at most 66 core cycles | 66 |
+| turn-closing sample to link word | at most 170 core cycles | 140 |
+| bench runs, RTL and final netlist | all pass | 16 of 16 items; gatesim 20 of 20 |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 17 of 20 (survivors 90, 108 and 111 listed) |
+| RTL lines, branches covered | 90%, 90% | 99.58%, 99.04% |
+| cells, planned size | at most 230,000 | 113,780 |
+| die (goal) | at most 7,743,744 um2 | 7,743,744 um2 (3,513.24 x 2,204.16 um) |
+| equivalence with the RTL | proved | 11,349 of 11,349 registers; 153 of 34,742 compare points rest on 20,000 random cycles |
+| setup, every corner, both modes | 0 | met; +0.138 ns at ss |
+| hold, every corner | 0 | -0.0034 ns at ff on one scan data input (`u_position/amplitude_q[0][5]`); met at ss and tt |
+| recovery, removal, both modes | 0 | met |
+| slew 0.75 ns, capacitance | no pin over | 318 pins over slew at ss, 11 at tt; 10, 6 and 1 SRAM `dout1` pins over capacitance at ss, tt and ff |
+| clock slew at tt | 150 ps | none over (worst 127.8 ps) |
+| port registers from their clock's mean | 0.5 ns | within (core_clk 0.479 ns at ss) |
+| clock skew / insertion, ss | 0.6 ns / 3.5 ns | core_clk 1.139 / 4.305 (with axi_clk 0.660 skew at tt); axi_clk insertion 3.516; adc_clk and link_clk meet both (`scripts/check_clocks.tcl`) |
+| static IR drop | 3% per rail | 0.062% (VDD), 0.037% (VSS), fed at the 80 met5 pin shapes |
+| power at the workload | | 162.6 mW at tt |
+| routing markers, opens, shorts | 0 | 7 met1 shorts of `u_history_writer/net22822` with `u_delay_q` |
+| antenna nets | 0 | 111 |
+| DRC, LVS | clean | 10 m1.2 spacing errors and 8 LVS wire faults, all at those shorts (SRAMs black boxes, density not checked) |
+| scan shift, every chain, final layout | passes | passes (`scripts/scan_shift.sh`) |
+| no unknown control output after reset | RTL and routed netlist | both pass, 0 unknowns in 5,192 checks (`scripts/four_state.sh`) |
+| stop runs on the final netlist | all pass | 4 runs and 2 reports, 0 failed (`scripts/stop_runs.sh`) |
+| hand-off views read back | pass | pass: 1,168 arcs a corner within 20 ps + 2% of the flat run (largest 61.6 ps at ss, on the output arc of `raw_out[34]`; `scripts/check_views.py`) |
+
+## Route 5 and its ECO runs
+
+Route 5 is the layout of the RTL before commit `d9c04d1`. Release 1.0 and
+the closure runs below were made on it, and their figures are route 5's.
 
 The release run's ECO stage ran the ECO scripts of commit `6325773`, whose
 repair placed repeaters on wire-load models; its round came out worse and
@@ -227,7 +239,9 @@ the floorplan, scan and early checks. Each step prints its time. On clean
 clones with an empty HOME the whole run took 30, 37, 33 and 47 minutes,
 each time beside an 8- or 12-thread routing, ECO or sign-off run (place 24
 minutes of the first; the third on commit `1cb1bc1` and the fourth on
-commit `9342857`, 7 of 7 steps passed each time). CI leaves out the clock tree, routing
+commit `9342857`, 7 of 7 steps passed each time), and 26 and 27 minutes
+on commits `c4683f9` and `0f34594`, beside the placement and routing of
+route 6 (7 of 7 passed). CI leaves out the clock tree, routing
 and the whole sign-off, which `make signoff` runs.
 
 | make target | what it does |
