@@ -253,6 +253,16 @@ What is open and why
   step is a placement blockage or buffer keep-out at the channel's mouth
   beside ``u_history_d``, judged at global routing on the channel's
   congestion, then a new route; an ECO round does not mend them (run B).
+- A probe on run A's routed database (``5_3_fillcell.odb``) routed the
+  four shorted nets again alone, from new global routes, with 6 threads.
+  Detailed routing stopped with DRT-1231 at
+  ``g_channel[0].g_stream[1].u_cic/comb2_q[2]``'s reset pin, a cell that
+  nothing had moved (run B's round met the same pin); with that cell's
+  nets added it stopped again at ``u_regfile/fir_beam_coef[40]``'s reset
+  pin; with that cell's nets added too, which include its reset and clock
+  nets, the router began from 62,976 violations, and the probe was
+  stopped. Rerouting the shorted nets alone therefore does not mend them
+  on this database either.
 - The 111 antenna nets, 318 slew pins, 10 capacitance pins and the ff hold
   endpoint are what the ECO stage's rounds repair; run A ran none, and run
   B's round stopped in detailed routing.

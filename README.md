@@ -239,9 +239,9 @@ the floorplan, scan and early checks. Each step prints its time. On clean
 clones with an empty HOME the whole run took 30, 37, 33 and 47 minutes,
 each time beside an 8- or 12-thread routing, ECO or sign-off run (place 24
 minutes of the first; the third on commit `1cb1bc1` and the fourth on
-commit `9342857`, 7 of 7 steps passed each time), and 26 and 27 minutes
-on commits `c4683f9` and `0f34594`, beside the placement and routing of
-route 6 (7 of 7 passed). CI leaves out the clock tree, routing
+commit `9342857`, 7 of 7 steps passed each time), and 26, 27 and 27 minutes
+on commits `c4683f9`, `0f34594` and `9cb38a0`, beside the flow runs of
+route 6 (7 of 7 passed each time). CI leaves out the clock tree, routing
 and the whole sign-off, which `make signoff` runs.
 
 | make target | what it does |
