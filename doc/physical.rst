@@ -36,7 +36,10 @@ Every SRAM keeps at least 40 um to the core edge and 60 um to its
 neighbours, because the macros have signal pins on all four edges
 (review R7). The top edge of every SRAM sits 0.8 um above a multiple of
 6.9 um, where the SRAM pins route cleanly on this kit. Soft blockages keep
-logic out of the 60 um channels between history columns.
+logic out of the 60 um channels between history columns and out of the
+100 um channel between delay line Q and history D, whose write ports face
+each other across it; that blockage spans both macros' widths, so the
+channel's mouths stay clear too.
 
 The band between the two delay lines is free of macros from edge to edge and
 carries the raw pass-through. ``raw_in`` enters at its west end and

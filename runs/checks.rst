@@ -76,6 +76,7 @@ tolerances:
      - at least 40 um to the core edge, 60 um between SRAMs
    * - keep-outs
      - no cell over a SRAM, soft blockages over the four history channels
+       and over the channel above delay line Q
    * - orientation
      - every SRAM read port, and every write port but the delay lines', faces
        the cells on its nets

@@ -65,8 +65,9 @@ from edge to edge and carries the raw pass-through; ``flow/pins.tcl`` puts
 ``raw_in`` and ``raw_out`` at its two ends and ``flow/prepare_repair.tcl``
 puts each pass-through register and its port buffer beside its pin, since global placement is
 indifferent to where two flops sit along a straight path. Soft blockages
-keep logic out of the four 60 um channels between history columns
-(``flow/blockages.tcl``).
+keep logic out of the four 60 um channels between history columns and out
+of the 100 um channel between delay line Q and history D, over both macros'
+widths (``flow/blockages.tcl``).
 
 Pins
 ----

@@ -133,7 +133,8 @@ for {set i 0} {$i < [llength $boxes]} {incr i} {
 result macro_distance [expr {$nearest_pair >= $minimum_macro_distance}] \
     [format "nearest %.1f um (%s), at least %.0f" $nearest_pair $nearest_pair_names $minimum_macro_distance]
 
-# Keep-outs: no cell over a macro, soft blockages over the history channels
+# Keep-outs: no cell over a macro, soft blockages over the history channels and over the channel
+# above the upper delay line
 set covered 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
@@ -149,12 +150,19 @@ foreach inst [$block getInsts] {
 }
 result macro_keepout [expr {$covered == 0}] "$covered cells overlap a macro"
 set soft 0
+set delay_channel 0
+set delay_upper_box [[$block findInst u_fir_engine/u_delay_q/u_macro] getBBox]
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         incr soft
+        set box [$blockage getBBox]
+        if {[$box yMin] == [$delay_upper_box yMax] && [$box xMin] < [$delay_upper_box xMax] && [$delay_upper_box xMin] < [$box xMax]} {
+            set delay_channel 1
+        }
     }
 }
-result channel_blockages [expr {$soft >= 4}] "$soft soft blockages over the history channels (4 expected)"
+result channel_blockages [expr {$soft >= 5 && $delay_channel}] \
+    "$soft soft blockages over the channels between SRAMs (5 expected), [expr {$delay_channel ? {one} : {none}}] above the upper delay line"
 
 # Orientation: each SRAM data port faces the cells on its nets
 # A port faces its logic when the direction from the macro centre to its pins and the direction to
