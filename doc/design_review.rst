@@ -202,10 +202,11 @@ not repeat, with the fix and the run that measures it.
        (``runs/eco_3.rst``); that balances the port registers and the
        axi_clk to core_clk paths, and raises the core_clk mean insertion
        to about 5.8 ns at ss (closure run 4), further over 3.5 ns. Route
-       6, the current RTL's layout, as routed has 4.305 ns of insertion
-       and 1.139 ns of skew at ss (``runs/route_6.rst``). Open.
+       7, the current RTL's layout, as routed has 3.844 ns of insertion
+       and 0.712 ns of skew at ss, and after the ECO stage's three rounds
+       5.038 ns and 0.456 ns (``runs/route_7.rst``, runs A and B). Open.
      - ``runs/clock_tree_2.rst``, ``runs/release_1.rst``,
-       ``runs/eco_3.rst``, ``runs/route_6.rst``; ``scripts/check_clocks.tcl``
+       ``runs/eco_3.rst``, ``runs/route_7.rst``; ``scripts/check_clocks.tcl``
        in the sign-off run
    * - C2
      - The link_clk port registers sat 0.552 ns from their mean (limit
@@ -223,13 +224,13 @@ not repeat, with the fix and the run that measures it.
        link_clk port register, ``u_link_monitor/toggle_q``, 0.520 ns from
        the link_clk mean at ss: the ECO's balance trims core_clk and
        axi_clk only (``runs/eco_3.rst``). The balance now trims the
-       link_clk leaves too. Route 6 as routed, with no ECO round, has
-       every port register within 0.5 ns of its clock's mean and no clock
-       pin over 150 ps at tt (``runs/route_6.rst``). Fixed on route 6;
-       the ECO's link_clk balance has run only in a probe and in run B's
-       stopped round.
+       link_clk leaves too. Route 7 as routed, with no ECO round, passes
+       the sign-off clocks check: every port register within 0.5 ns of
+       its clock's mean and no clock pin over 150 ps at tt
+       (``runs/route_7.rst``); so does route 7 after the ECO stage's
+       three rounds, whose link_clk balance took no trim (run B). Fixed.
      - ``runs/clock_tree_2.rst``, ``runs/clock_tree_3.rst``,
-       ``runs/eco_2.rst``, ``runs/eco_3.rst``, ``runs/route_6.rst``;
+       ``runs/eco_2.rst``, ``runs/eco_3.rst``, ``runs/route_7.rst``;
        sign-off clocks check
    * - C3
      - The worst setup path (-1.184 ns) was the link FIFO full flag into 64
@@ -320,12 +321,14 @@ not repeat, with the fix and the run that measures it.
        round, SRAM outputs buffered and three rounds, closure run 4's ECO
        left one hold endpoint at ff (-0.007 ns), 7 slew pins at ss and no
        capacitance pin on its own extraction (``runs/eco_3.rst``). Route
-       6 as routed has one hold endpoint at ff (-0.0034 ns), 318 slew
-       pins at ss and 111 antenna nets, with no ECO round run, and 7
-       shorts with the delay-line SRAM that its detailed routing left
-       (``runs/route_6.rst``). Open.
+       7 as routed meets setup and hold at every corner in the sign-off
+       timing, and has 384 slew pins at ss, 7 SRAM output pins over
+       capacitance and 92 antenna nets, with no ECO round run; after the
+       ECO stage's three rounds it meets setup and hold, has no antenna
+       net and no capacitance pin over, and 17 slew pins at ss
+       (``runs/route_7.rst``, runs A and B). Open.
      - ``runs/route_3.rst``, ``runs/eco_1.rst``, ``runs/eco_2.rst``,
-       ``runs/eco_3.rst``, ``runs/route_6.rst``; sign-off timing
+       ``runs/eco_3.rst``, ``runs/route_7.rst``; sign-off timing
    * - C10
      - CI took about 110 minutes, and global placement 95, because
        ``scan_en`` reached the placer as one net of 11,290 pins.

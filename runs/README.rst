@@ -327,6 +327,49 @@ beside 2.373 mm2 of SRAM.
      -
      -
      -
+   * - route 7 V1, blockage over the macros' common width only
+     - ``route_7.rst``
+     - global placement; stopped twice (by mistake, then once V2 was
+       judged)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - route 7, commit ``41d1d52`` (V2; ``make grt`` from route 6's
+       synthesis and floorplan, then ``make signoff``)
+     - ``route_7.rst``
+     - detailed routing, 0 markers
+     - 0.39 at global routing
+     - 0
+     - met at global routing
+     - 207 tracks
+     - 0 markers after 18 + 17 iterations
+     - 44.5% with the SRAMs
+   * - route 7, run B (``make signoff`` in the route 7 clone: three ECO
+       rounds, finishing, ``scripts/signoff_all.sh``)
+     - ``route_7.rst``
+     - sign-off run, ``SIGNOFF FAIL`` (antenna on a stale pending row;
+       electrical and record open)
+     - 0.938 (worst)
+     - 0
+     - 0.031 ff
+     - 207 tracks
+     - 0 markers in every ECO round; drc and lvs clean; 0 antenna nets;
+       17 slew pins at ss
+     - 44.5% with the SRAMs
+   * - route 7, run A (``make final ECO_ROUNDS=0``, sign-off checks
+       routing, drc, lvs, antenna, slack, electrical, clocks with
+       ``--only``)
+     - ``route_7.rst``
+     - sign-off checks by subset: routing, drc, lvs, slack, clocks pass; antenna and electrical open
+     - 0.911 (worst)
+     - 0
+     - 0.019 ff
+     - 207 tracks
+     - 0 markers; drc and lvs clean; 92 antenna nets; 384 slew pins at ss
+     - 44.5% with the SRAMs
 
 Placement 5 is a whole ``make place`` with the repair hooks as committed
 (``flow/prepare_repair.tcl`` and ``flow/place_repair.tcl``); its first pass,
@@ -336,7 +379,7 @@ gave 2.011 / 2.166 / 9.212 / 3.927 ns at 44.3%.
 ``floorplan.rst`` derives the core, the macro placement and the power grid,
 ``scan.rst`` the scan chains, and ``checks.rst`` shows each check of the flow
 failing once on a spoiled input. ``place.png`` is the placement of the last
-run and ``layout.png`` the routed layout of route 6 as routed (run A,
-``route_6.rst``), both drawn by
+run and ``layout.png`` the final layout of route 7 after the ECO stage
+(run B, ``route_7.rst``), both drawn by
 ``scripts/placement_image.tcl`` (``make placement-image``,
 ``make layout-image``).

@@ -12,51 +12,65 @@ of which stop and restart while the core runs.
 
 ![routed layout](runs/layout.png)
 
-The picture is route 6, the layout of the current RTL, as routed
-(runs/route_6.rst, run A).
+The picture is route 7, the layout of the current RTL, after the ECO
+stage (runs/route_7.rst, run B).
 
 **Status: not signed off.** `make signoff` builds `bpm` to GDS, runs the
 ECO stage, the sign-off command in both modes at three corners, and the
 project's own checks beside it (`scripts/signoff_all.sh`). The RTL changed
 at commit `d9c04d1` (section Outline and RTL freeze), so the layout was
-built again: route 6 is `make route` on a clean clone of that commit, and
-run A is `make signoff ECO_ROUNDS=0` from its results at commit
-`3f56e30`, whose flow inputs before the ECO stage are the same. The ECO
-stage's three rounds did not fit the time after routing; one round (run
-B) did not converge in detailed routing and was stopped. Run A's sign-off
-command ended `SIGNOFF FAIL`: 21 checks passed; routing, drc and lvs
-failed on 7 shorts of one net with the delay-line SRAM's edge, antenna on
-111 nets, and clocks only on a pending row left from route 5; slack,
-electrical and record are open. `signoff/pending` lists every open item
-with its figure and cause. The table gives run A's figures
-(runs/README.rst has each run).
+built again. Route 7 is that layout with the channel between the upper
+delay-line SRAM and the history SRAM above it kept free of logic (commit
+`41d1d52`, `flow/blockages.tcl`): detailed routing ends with no violation.
+Run A is `make final ECO_ROUNDS=0` from route 7's routed database, that is
+route 7 as routed, signed off by the sign-off command in three subsets
+(`--only`) that together hold every check, and the project's own checks
+run one by one. Every check of the command passes on it except antenna
+(92 nets) and electrical (384 slew pins at ss, 7 SRAM output pins over
+capacitance), which are open, and record, written only from a run that
+passes; routing, drc, lvs and slack failed only on the pending rows that
+route 6 had left, now removed. Frozen, rebuilt, levels and faults do not
+apply, and lock found no locked limits to compare in run A's folder; run
+on its own from the project's checkout, it passes. Antenna nets and slew
+are what the ECO stage's rounds repair. Of the own checks, the clock targets
+(`scripts/check_clocks.tcl`) fail at ss and the others run pass.
+Run B is `make signoff` run on from route 7's routed database in its
+clone, with the ECO stage's three rounds. Its sign-off command ended
+`SIGNOFF FAIL` with 26 checks passed: routing, drc, lvs, slack (setup
++0.938 ns at ss, hold +0.031 ns at ff) and clocks pass, and antenna finds
+no net but failed on run A's pending row, now removed; electrical is open on 17 slew pins at ss (worst 0.902 ns) that
+the three rounds left, and record, written only from a run that passes.
+Its own checks pass except the clock targets: core_clk meets the skew
+target (0.456 ns) but has 5.038 ns of insertion at ss, and axi_clk 4.871
+ns. `signoff/pending` lists every open item with its figure and
+cause. The table gives both runs' figures (runs/README.rst has each run).
 
-| target | limit | measured, route 6 run A |
-|---|---|---|
-| turn interval (throughput run) | at most 66 core cycles | 66 |
-| turn-closing sample to link word | at most 170 core cycles | 140 |
-| bench runs, RTL and final netlist | all pass | 16 of 16 items; gatesim 20 of 20 |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 17 of 20 (survivors 90, 108 and 111 listed) |
-| RTL lines, branches covered | 90%, 90% | 99.58%, 99.04% |
-| cells, planned size | at most 230,000 | 113,780 |
-| die (goal) | at most 7,743,744 um2 | 7,743,744 um2 (3,513.24 x 2,204.16 um) |
-| equivalence with the RTL | proved | 11,349 of 11,349 registers; 153 of 34,742 compare points rest on 20,000 random cycles |
-| setup, every corner, both modes | 0 | met; +0.138 ns at ss |
-| hold, every corner | 0 | -0.0034 ns at ff on one scan data input (`u_position/amplitude_q[0][5]`); met at ss and tt |
-| recovery, removal, both modes | 0 | met |
-| slew 0.75 ns, capacitance | no pin over | 318 pins over slew at ss, 11 at tt; 10, 6 and 1 SRAM `dout1` pins over capacitance at ss, tt and ff |
-| clock slew at tt | 150 ps | none over (worst 127.8 ps) |
-| port registers from their clock's mean | 0.5 ns | within (core_clk 0.479 ns at ss) |
-| clock skew / insertion, ss | 0.6 ns / 3.5 ns | core_clk 1.139 / 4.305 (with axi_clk 0.660 skew at tt); axi_clk insertion 3.516; adc_clk and link_clk meet both (`scripts/check_clocks.tcl`) |
-| static IR drop | 3% per rail | 0.062% (VDD), 0.037% (VSS), fed at the 80 met5 pin shapes |
-| power at the workload | | 162.6 mW at tt |
-| routing markers, opens, shorts | 0 | 7 met1 shorts of `u_history_writer/net22822` with `u_delay_q` |
-| antenna nets | 0 | 111 |
-| DRC, LVS | clean | 10 m1.2 spacing errors and 8 LVS wire faults, all at those shorts (SRAMs black boxes, density not checked) |
-| scan shift, every chain, final layout | passes | passes (`scripts/scan_shift.sh`) |
-| no unknown control output after reset | RTL and routed netlist | both pass, 0 unknowns in 5,192 checks (`scripts/four_state.sh`) |
-| stop runs on the final netlist | all pass | 4 runs and 2 reports, 0 failed (`scripts/stop_runs.sh`) |
-| hand-off views read back | pass | pass: 1,168 arcs a corner within 20 ps + 2% of the flat run (largest 61.6 ps at ss, on the output arc of `raw_out[34]`; `scripts/check_views.py`) |
+| target | limit | route 7, run A (as routed) | route 7, run B (`make signoff`) |
+|---|---|---|---|
+| turn interval (throughput run) | at most 66 core cycles | 66 | 66 |
+| turn-closing sample to link word | at most 170 core cycles | 140 | 140 |
+| bench runs, RTL and final netlist | all pass | 16 of 16 items; gatesim 20 of 20 | 16 of 16 items; gatesim 20 of 20 |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 17 of 20 (survivors 90, 108 and 111 listed) | 30 of 30 and 17 of 20 |
+| RTL lines, branches covered | 90%, 90% | 99.58%, 99.04% | 99.58%, 99.04% |
+| cells, planned size | at most 230,000 | 113,780 | 113,775 |
+| die (goal) | at most 7,743,744 um2 | 7,743,744 um2 (3,513.24 x 2,204.16 um) | 7,743,744 um2 |
+| equivalence with the RTL | proved | 11,349 of 11,349 registers; 154 of 34,742 compare points rest on 20,000 random cycles | 11,349 of 11,349 registers; 154 of 34,742 compare points on random cycles |
+| setup, every corner, both modes | 0 | met; +0.911 ns at ss | met; +0.938 ns at ss |
+| hold, every corner | 0 | met; +0.019 ns at ff | met; +0.031 ns at ff |
+| recovery, removal, both modes | 0 | met | met |
+| slew 0.75 ns, capacitance | no pin over | 384 pins over slew at ss, 8 at tt; 7, 4 and 1 SRAM `dout1` pins over capacitance at ss, tt and ff | 17 pins over slew at ss (worst 0.902 ns in `u_position/u_gain_multiply`), none at tt and ff; no pin over capacitance |
+| clock slew at tt | 150 ps | none over | none over |
+| port registers from their clock's mean | 0.5 ns | within | within |
+| clock skew / insertion, ss | 0.6 ns / 3.5 ns | core_clk 0.712 / 3.844 (with axi_clk 0.712 skew); axi_clk insertion 3.581; tt and ff meet both, adc_clk and link_clk at every corner (`scripts/check_clocks.tcl`) | core_clk 0.456 / 5.038 (with axi_clk 0.456 skew); axi_clk insertion 4.871; tt and ff meet both, adc_clk and link_clk at every corner |
+| static IR drop | 3% per rail | 0.040% (VDD), 0.037% (VSS), fed at the 80 met5 pin shapes | 0.042% (VDD), 0.037% (VSS) |
+| power at the workload | | 162.5 mW at tt | 164.0 mW at tt |
+| routing markers, opens, shorts | 0 | 0; detailed routing ends with none | 0 (routing check passes) |
+| antenna nets | 0 | 92 | 0 (fails only on run A's pending row, now removed) |
+| DRC, LVS | clean | both clean (SRAMs black boxes, density not checked) | both clean |
+| scan shift, every chain, final layout | passes | passes (`scripts/scan_shift.sh`) | passes |
+| no unknown control output after reset | RTL and routed netlist | both pass, 0 unknowns in 5,192 checks on the routed netlist (`scripts/four_state.sh`; RTL in the landing checks) | both pass, 0 unknowns on the routed netlist |
+| stop runs on the final netlist | all pass | 4 runs and 2 reports, 0 failed (`scripts/stop_runs.sh`) | 4 runs and 2 reports, 0 failed |
+| hand-off views read back | pass | pass: 1,168 arcs a corner within 20 ps + 2% of the flat run (largest 60.1 ps at ss, on the output arc of `raw_out[1]`; `scripts/check_views.py`) | pass: 1,168 arcs a corner within 20 ps + 2% (largest 60.2 ps at ss, `raw_out[1]`) |
 
 ## Route 5 and its ECO runs
 
@@ -241,7 +255,8 @@ each time beside an 8- or 12-thread routing, ECO or sign-off run (place 24
 minutes of the first; the third on commit `1cb1bc1` and the fourth on
 commit `9342857`, 7 of 7 steps passed each time), and 26, 27 and 27 minutes
 on commits `c4683f9`, `0f34594` and `9cb38a0`, beside the flow runs of
-route 6 (7 of 7 passed each time). CI leaves out the clock tree, routing
+route 6, and 26 minutes on the code of commit `41d1d52` beside route 7's
+placement (7 of 7 passed each time). CI leaves out the clock tree, routing
 and the whole sign-off, which `make signoff` runs.
 
 | make target | what it does |
