@@ -393,8 +393,10 @@ random, all-ones and all-zeros start states.
        ``LINK_RESET`` held for 1.5 us with both clocks running, resets
        together from a random state, ``rst_n`` swept over transfers
    * - ``test=registers``
-     - reset values, access, refusals, collisions and boundaries with the
-       ``cal_off`` case running
+     - reset values, access, refusals, a table read issued -3 to +3
+       axi_clk cycles from a write of another table word with the adc
+       domain in reset, then collisions and boundaries with the ``cal_off``
+       case running
    * - ``test=link``
      - ``rst_n`` released with link_clk stopped, a link reset with the FIFO
        full during a stop, link resets written 1.0 to 2.3 ns before
@@ -416,6 +418,14 @@ FIFO's write pointer at 8, stops link_clk and pulses ``rst_n``. STATUS must
 show no domain in reset, ``CONTROL.ADC_RESET`` and ``LINK_RESET`` must have
 no effect, and no word may be offered in the 40 link_clk cycles after the
 restart.
+
+In ``test=registers``, with the adc domain in reset, the testbench reads
+table word 40 while it writes table word 41, the read issued from 3
+axi_clk cycles before the write to 3 after it. Where both requests are
+taken in the same core_clk cycle, the table address flip-flops hold the
+write's address in the cycle before the read reaches the SRAM, so the read
+returns word 40 only if its own address is loaded when it is issued. Each
+read must return word 40 and word 41 must read back as written.
 
 ``test=long`` plays the first 150 turns of the ``cal_off`` ring over and
 over, so the turn number passes 2048. After the first pass, turn ``T`` is

@@ -2444,6 +2444,46 @@ module bpm_tb;
         $display("registers: reads during soft resets returned the right words");
     endtask
 
+    // Table read beside a table write
+    // A read of one table word, issued -3 to +3 axi cycles from a write of another, returns its own word
+    // whichever request the register file takes first, also when both are taken in the same core cycle.
+    task automatic table_read_collision();
+        localparam int READ_INDEX = 40;
+        localparam int WRITE_INDEX = 41;
+        logic [31:0] read_word;
+        logic [31:0] write_word;
+        logic [31:0] data;
+        logic [1:0] response;
+        bit jitter;
+        jitter = axi_jitter;
+        axi_jitter = 1'b0;
+        read_word = 32'h1357_9BDF;
+        write_register(ADDR_TABLE + 14'(4 * READ_INDEX), read_word);
+        for (int offset = -3; offset <= 3; offset++) begin
+            write_word = 32'h2468_A000 + 32'(offset + 3);
+            write_register(ADDR_TABLE + 14'(4 * WRITE_INDEX), ~write_word);
+            fork
+                begin
+                    if (offset < 0)
+                        repeat (-offset) @(posedge axi_clk);
+                    write_register(ADDR_TABLE + 14'(4 * WRITE_INDEX), write_word);
+                end
+                begin
+                    if (offset > 0)
+                        repeat (offset) @(posedge axi_clk);
+                    axi_read(ADDR_TABLE + 14'(4 * READ_INDEX), data, response);
+                end
+            join
+            if (response !== OKAY || data !== read_word)
+                fail($sformatf("TABLE %0d read %0d axi cycles from a write of TABLE %0d: %h (response %0d), expected %h",
+                               READ_INDEX, offset, WRITE_INDEX, data, response, read_word));
+            expect_register(ADDR_TABLE + 14'(4 * WRITE_INDEX), write_word, "TABLE written beside a read");
+        end
+        $display("collisions: TABLE %0d read -3 to +3 axi cycles from a write of TABLE %0d returned its own word",
+                 READ_INDEX, WRITE_INDEX);
+        axi_jitter = jitter;
+    endtask
+
     task automatic test_registers();
         logic [31:0] status;
         start_chip();
@@ -2468,6 +2508,7 @@ module bpm_tb;
         write_register(ADDR_TABLE + 14'(4 * 37), 32'hA5A5_5A5A);
         expect_write(ADDR_TABLE + 14'(4 * 37), 32'h1234_5678, 4'b0110, OKAY, "TABLE with a partial strobe");
         expect_register(ADDR_TABLE + 14'(4 * 37), 32'hA534_565A, "TABLE after a partial strobe");
+        table_read_collision();
         $display("registers: reset from a written state");
         chip_reset(214.0, 1'b0);
         wait_core(20);
